@@ -141,6 +141,7 @@ test: model-check unit-check reset-xcheck bench-check coverage-check mutants-che
 model-check:
 	$(PYTHON) -m model.arith --selftest
 	$(PYTHON) -m model.gen_cases > build/model_cases.log
+	$(PYTHON) tests/cases/extra_cases.py >> build/model_cases.log
 	git diff --exit-code --stat -- tests/cases
 	$(PYTHON) scripts/check_push_schedule.py
 	! $(PYTHON) scripts/check_push_schedule.py --table tests/cases/push_schedule_conflict.txt --cpc 1 > build/schedule_bad.log 2>&1

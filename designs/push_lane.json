@@ -87,6 +87,7 @@
       "+test=malformed",
       "+test=stress",
       "+test=wrap",
+      "+test=wrap_reset",
       "+test=reset_core +seed=3",
       "+test=reset_ring",
       "+test=reset_all +seed=4",

@@ -649,6 +649,11 @@ analysis, as their end gates do, since the timing views keep the arc from
 ``clk``. In shift every flop takes SI, so the ring's held data and request
 into the core's D pins capture nothing, and their hold is cut there.
 
+The top's last chain ends on ring registers, whose clock reaches them about
+450 ps before ``clk``'s mean arrival, from which ``scan_out``'s budget counts.
+The flow therefore keeps that path's hold at the common edge, as shift times
+it, and pads it with hold buffers. Its setup is left to shift's 10 ns.
+
 IEEE 1500 wrapper
 ~~~~~~~~~~~~~~~~~
 
@@ -804,7 +809,7 @@ overflows, flush boundaries, zero signs and special values, and fails on a
 wrong tie rule.
 
 The self-checking testbench was written from this specification. It has
-eleven runs on the top's ports and is also the partition's bench, since every
+twelve runs on the top's ports and is also the partition's bench, since every
 partition is tested where it stands.
 
 .. list-table:: Bench runs
@@ -822,9 +827,16 @@ partition is tested where it stands.
      - each tile and packet error of the section Malformed streams
    * - ``test=stress``
      - full-scale and extreme fields, NaN and infinities, fractions 0 and
-       1 - 2^-31, and a tile of values far below its exponent's range
+       1 - 2^-31, and a tile of values far below its exponent's range; then
+       deep FMA cancellations with B at zero, whose sums keep their leading
+       one anywhere from bit 0 to bit 44 of the product
    * - ``test=wrap``
      - lost tiles on both sides of the tile-number wrap
+   * - ``test=wrap_reset``
+     - ``rst_n`` in the cycle after the header of tile 0 is taken at the wrap,
+       and again after the first beat of packet 0; both readies rise 37 cycles
+       after the release, and tiles and packets 0 and 1 then return exact
+       results
    * - ``test=reset_core``, ``test=reset_ring``, ``test=reset_all``
      - each reset alone in mid-traffic, all together, at minimum length, an
        access in the first cycle after each, and ``rst_n`` in each cycle of a

@@ -8,6 +8,7 @@ module fgp_array_tb;
   localparam integer TOP_LATENCY_STAGES = 9;
   localparam integer LATENCY_LIMIT = 256;        // 4 lanes, the default
   localparam integer CORE_RESET_CYCLES = 16;
+  localparam integer READY_CYCLES = 37;          // from the release of rst_n, ring registers already set
   localparam integer RING_RESET_CYCLES = 4;
   localparam integer TAP_RESET_CYCLES = 4;
   localparam integer TAP_SETTLE_CYCLES = 4;      // Run-Test/Idle cycles that open an access after trst_n, beyond the synchronizer
@@ -804,6 +805,15 @@ module fgp_array_tb;
     end
   endtask
 
+  // The cancel case follows the stress case. With the B field at zero each push returns
+  // v = FMA(k, E, m), and every such sum cancels down to a leading one between bits 0 and
+  // 44 of the 48-bit product.
+  task automatic test_stress();
+    test_case("stress");
+    run_case("cancel", 10);
+    check_lanes(8'hFF, "cancel");
+  endtask
+
   // CORE RESET
   task automatic test_reset_core();
     reg [47:0] bytes;
@@ -881,6 +891,83 @@ module fgp_array_tb;
     check_lanes(8'hF7, "after a clean reset");
     $display("clean reset: %0d of %0d particles returned, first packet of %0d whole", u_results.returned,
              meta[2], packet_words[0][31:16]);
+  endtask
+
+  // CORE RESET AT THE TILE-NUMBER WRAP
+  // The workload's tile numbers pass from 65535 to 0 between two packets. The core is reset
+  // in the cycle after the tile port takes the header of tile 0, and again in the cycle after
+  // the particle port takes the first beat of packet 0. The sources then start again at tile
+  // and packet 0, as an upstream sender does after a reset.
+  function automatic integer wrap_packet();
+    wrap_packet = -1;
+    for (int p = 1; p < meta[4]; p++)
+      if (packet_words[p][15:0] == 16'h0000 && packet_words[p - 1][15:0] == 16'hFFFF)
+        wrap_packet = p;
+  endfunction
+
+  // Counts the clk edges from the release of rst_n to the one after which each ready is high.
+  task automatic ready_delays(output integer tile_wait, output integer particle_wait);
+    tile_wait = -1;
+    particle_wait = -1;
+    for (int count = 1; count <= 200 && (tile_wait < 0 || particle_wait < 0); count++) begin
+      @(posedge clk);
+      @(negedge clk);
+      if (tile_wait < 0 && tile_in_tready)
+        tile_wait = count;
+      if (particle_wait < 0 && particle_in_tready)
+        particle_wait = count;
+    end
+  endtask
+
+  task automatic reset_at_wrap(input integer wrap, input string what);
+    integer lost;
+    integer tile_wait;
+    integer particle_wait;
+    $display("core reset at the %s in cycle %0d, %0d results returned", what, cycle, u_results.returned);
+    fork
+      core_reset();
+      sources_at_packet(wrap);
+    join
+    u_results.reset_in_flight(lost);
+    expect_reset();
+    play_packets(wrap, wrap + 2);
+    ready_delays(tile_wait, particle_wait);
+    $display("%0d particles in flight, readies high %0d and %0d cycles after the release", lost, tile_wait,
+             particle_wait);
+    if (tile_wait != READY_CYCLES || particle_wait != READY_CYCLES)
+      fail($sformatf("reset at the %s: tile_in_tready after %0d cycles, particle_in_tready after %0d, expected %0d",
+                     what, tile_wait, particle_wait, READY_CYCLES));
+    wait_results({"tiles 0 and 1 after the reset at the ", what});
+    wait_streams({"tiles 0 and 1 after the reset at the ", what});
+    settle();
+    check_counters({"after the reset at the ", what});
+    check_lanes(8'hFF, {"after the reset at the ", what});
+    wait_status(STATUS_SETTLED, status_of(8'hFF, 1'b1), {"after the reset at the ", what});
+  endtask
+
+  task automatic test_wrap_reset();
+    integer wrap;
+    watchdog_us = 150.0;
+    power_up();
+    startup_checks();
+    case_read("workload");
+    wrap = wrap_packet();
+    if (wrap < 2 || wrap + 2 > meta[4]) begin
+      fail("case workload has no tile-number wrap with two packets on each side");
+      finish_run();
+    end
+
+    checker_take_case();
+    sources_at_packet(wrap - 2);
+    play_packets(wrap - 2, wrap + 1);
+    wait (u_tiles.next > TILE_BEATS * wrap);
+    reset_at_wrap(wrap, "header of tile 0");
+
+    checker_take_case();
+    sources_at_packet(wrap - 1);
+    play_packets(wrap - 1, wrap + 1);
+    wait (u_particles.next > 2 * packet_first_tag[wrap]);
+    reset_at_wrap(wrap, "first beat of packet 0");
   endtask
 
   // RING AND TAP RESETS
@@ -1763,9 +1850,10 @@ module fgp_array_tb;
       "workload":   test_workload();
       "stalls":     test_stalls(seed);
       "malformed":  test_case("malformed");
-      "stress":     test_case("stress");
+      "stress":     test_stress();
       "wrap":       test_case("wrap");
       "reset_core": test_reset_core();
+      "wrap_reset": test_wrap_reset();
       "reset_ring": test_reset_ring();
       "reset_all":  test_reset_all();
       "config":     test_config();
