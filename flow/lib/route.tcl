@@ -52,13 +52,28 @@ estimate_parasitics -global_routing
 read_constraints
 write_corner_slacks route_global_before_repair
 global_route -start_incremental
+# Routed wires load drivers more than the placement estimate did: at the top,
+# 1,140 pins were over the 320 ps slew limit at SS after routing, on nets of
+# 50 to 65 loads and long wires to the partition pins. Slew and capacitance
+# are repaired on the global routes with a margin for detailed routing.
+repair_design -slew_margin 20 -cap_margin 20
 # A level may keep more hold margin (route_hold_margin_ps) where detailed
 # routing takes more of it.
 set hold_margin 6
 if {[info exists route_hold_margin_ps]} {
   set hold_margin $route_hold_margin_ps
 }
-repair_timing -setup -hold -hold_margin $hold_margin -skip_last_gasp
+# A level may repair hold on the placement estimate (route_hold_estimate):
+# at the top the global router's update after each hold buffer took over 20
+# minutes for a few thousand endpoints, and the ECO round on the extracted
+# wires mends what the estimate leaves.
+if {[info exists route_hold_estimate] && $route_hold_estimate} {
+  repair_timing -setup -skip_last_gasp
+  estimate_parasitics -placement
+  repair_timing -hold -hold_margin $hold_margin -skip_last_gasp
+} else {
+  repair_timing -setup -hold -hold_margin $hold_margin -skip_last_gasp
+}
 detailed_placement -max_displacement $detail_max_displacement
 global_connect
 global_route -end_incremental -congestion_report_file $congestion_report

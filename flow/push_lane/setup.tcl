@@ -25,3 +25,9 @@ set scan_end_lockup 1
 # PLACEMENT
 set place_density 0.60
 set detail_max_displacement {500 100}
+
+# ROUTING
+# Detailed routing and sign-off's own extraction took 10.2 ps of FF hold from
+# the global-route figure (+6.0 ps there, -4.1 ps at sign-off), and hold inside
+# the partition reads a few ps worse again in flat timing across the levels.
+set route_hold_margin_ps 20
