@@ -126,8 +126,13 @@ if {$test_pins_free} {
   set_max_delay 10000 -ignore_clock_latency -from [get_ports {scan_en test_mode}] -to [get_clocks {ring_clk tck}]
   # The last chain ends on ring registers, whose bit reaches scan_out only in
   # shift. There clk and ring_clk come from one source and the chain is timed
-  # at 10 ns, so the crossing bound below does not apply.
-  set_false_path -from [get_clocks ring_clk] -to [get_ports scan_out*]
+  # at 10 ns, so the crossing bound below does not apply to setup. Hold stays
+  # at the common edge, as shift times it, so that the flow pads the path:
+  # the ring's clock reaches its registers about 450 ps before clk's mean.
+  set_false_path -setup -from [get_clocks ring_clk] -to [get_ports scan_out*]
+  # The eight-cycle rule above counts the hold edge in launch periods, which
+  # are ring_clk's here; counted in clk's periods it returns to the common edge.
+  set_multicycle_path -hold -end 7 -from [get_clocks ring_clk] -to [get_ports scan_out*]
 }
 
 # CROSSINGS
@@ -141,8 +146,15 @@ if {$mode ne "shift"} {
   set_max_delay 1250 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
   # No hold relation exists between the two asynchronous clocks.
   set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
-  # No hold relation exists between the two asynchronous clocks.
-  set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  if {$test_pins_free} {
+    # No hold relation exists between the two asynchronous clocks. In the
+    # flow the cut stops at clk's registers, so that the ring registers' path
+    # to scan_out keeps the hold check that shift gives it (above).
+    set_false_path -hold -from [get_clocks ring_clk] -to [all_registers -clock clk]
+  } else {
+    # No hold relation exists between the two asynchronous clocks.
+    set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+  }
 }
 if {$mode eq "shift"} {
   # Every flop takes SI in shift, and the chains pass from core registers to

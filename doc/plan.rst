@@ -854,3 +854,11 @@ Unit benches cover the FMA (42,052 vectors), the push unit (800 particles
 with overlapping starts) and the partition alone at 2, 3 and 4 lanes. A
 project script checks the push schedule's dependencies and its reservation
 table at every allowed offset for both column rates.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit 81e768a, the RTL of the partition's signed-off
+layout and of the top's. The bench, coverage and mutants pass on it at both
+levels. Every later change under ``rtl/`` names in its commit message the
+report, review finding or failing test that calls for it.

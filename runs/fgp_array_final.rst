@@ -1,35 +1,39 @@
-fgp_array: second pass to GDS
-=============================
+fgp_array: third pass to GDS
+============================
 
-This pass took the top from synthesis to GDS on 8 threads with the views of
-the second partition pass (``runs/push_lane_final.rst``). The first pass
-(``runs/fgp_array_first_final.rst``) had missed func setup by 313.6 ps and
-left the clock tree 100 ps late on every branch.
+This pass took the top from its clock tree to GDS again, on 8 threads, with
+the views of the signed-off partition (``runs/push_lane_final.rst``). The
+second pass (``runs/fgp_array_second_final.rst``) had left setup at the tile
+input, hold between merge FIFO columns, the shift hold of ``scan_out[35]``
+and slew open. Placement and the clock tree are those of this session's first
+top run, which was stopped in the route stage (see below).
 
-Causes and fixes
-----------------
+Changes
+-------
 
-- **Clock tree.** The tree builder padded every branch to a partition pin plus
-  the mean of the view's slowest rising and falling paths, while the
-  partition's port registers sit near the mean of its rising paths. The clock
-  stage now hangs the partitions' ``clk`` pins on a trunk of BUFx16f
-  repeaters along the spine (6 repeaters, 4 column taps), splits leaves into
-  30 um squares (302 copies), removes the tree builder's delay buffers (32)
-  and brings each gated branch, the free branch and each partition to the
-  latest of them with BUFx4 chains (free branch at 869.5 ps against a target
-  of 863.3 ps at SS). After the tree, SS setup was -8.6 ps and FF hold
-  +0.8 ps.
-- **Scan paths in func.** Chains now start on ``clk`` registers, the top's
-  chains have no end latch, and the top holds the partitions' ``scan_out``
-  pins low by case analysis outside shift. The scan misses of the first pass
-  are gone.
-- **Tile input.** The stream buffer's data registers load without regard to
-  ``tile_in_tvalid``. The tile path still misses by 20.3 ps at SS.
-- **Slew.** ``repair_design`` after the tree fixed the cloned gates' test
-  pins, but 1,140 pins stay over 320 ps at SS, most of them ``scan_en``'s SE
-  loads in the merge FIFOs.
+- **Shift hold at ``scan_out[35]``.** The flow's SDC now keeps the hold check
+  of the ring registers' path to ``scan_out`` at the common edge, as shift
+  times it, and cuts only its setup, which shift times at 10 ns. The flow's
+  crossing cut from ``ring_clk`` to ``clk`` stops at ``clk``'s registers. A
+  probe on the second pass's database read -455.3 ps at SS on that path with
+  the new SDC, the figure that shift sign-off gave.
+- **Slew.** The route stage runs ``repair_design`` with 20% margins on the
+  global routes (242 slew violations there).
+- **Hold repair at the global route.** With the ring path visible, hold
+  repair on the global routes stalled: the global router updated its routes
+  after each buffer, and a run with a margin of 30 ps had not ended after 38
+  minutes (7,031 endpoints), one with 20 ps not after 21 minutes (4,441).
+  Both were stopped. The top now repairs hold on the placement estimate
+  (``route_hold_estimate``): 108 buffers in a few minutes, FF hold -12.6 ps
+  on the global routes.
+- **ECO round.** The round on the routed database now routes the whole
+  block again, since routing only the changed nets' wires put every net over
+  its old wires (1.25 million markers in a trial). A trial round on the
+  second pass's database took FF hold from -10.8 to -3.7 ps and SS setup from
+  -19.1 to -21.2 ps (margins 0 and 15 ps) and routed clean. It stays off in
+  this pass, for want of time for a second detailed route.
 
-Stages
+Result
 ------
 
 .. list-table::
@@ -38,53 +42,23 @@ Stages
    * - Stage
      - Result
    * - place
-     - 25,175 cells, WNS +144.5 ps (ideal clocks); four chains of 1,334 to
-       1,335 flops, 9 lockup latches
+     - 25,142 cells, four chains of 1,334 to 1,335 flops, 9 lockup latches
    * - cts
-     - SS setup -8.6 ps, hold +9.5 ps (SS) and +0.8 ps (FF)
+     - branch balance in 3 passes (169 buffers, target 858.4 ps at SS),
+       3,363 hold buffers; SS setup -8.7 ps, FF hold +4.6 ps
    * - route, global
-     - no overflow; before repair SS -209.8 ps and FF hold -44.3 ps, after it
-       SS -81.8 ps (``scan_in`` into a spine register's SI) and FF hold
-       -9.5 ps
+     - no overflow; after repair SS setup -179.2 ps (tile input), FF hold
+       -12.6 ps
    * - route, detailed
-     - 0 violations after 29 minutes
+     - 0 violations after 93 minutes (33 iterations)
    * - final (flow SDC)
-     - SS setup -19.1 ps, FF hold -10.8 ps
-   * - stream
-     - 187 MB GDS with the partition's GDS in each of the eight places
+     - SS setup -246.0 ps, TNS -2,993.9 ps, 90 endpoints, all but one at the
+       tile and particle input buffers; FF hold -3.0 ps on 3 endpoints
 
-Sign-off
---------
-
-The whole run is in ``runs/fgp_array_signoff.txt``. Against the first pass:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Item
-     - First pass
-     - This pass
-   * - func setup at SS
-     - -313.6 ps
-     - -20.3 ps (9 endpoints, ``tile_in_tdata`` into the stream buffer)
-   * - hold at FF
-     - -16.2 ps
-     - -9.7 ps (71 endpoints, merge FIFO data)
-   * - shift hold and output
-     - -814.4 ps, scan_out -84.0 ps
-     - ``scan_out[35]`` hold -454.0 ps at SS from ring registers
-   * - clocks
-     - TAP clock slew 122.7 ps, port skew open
-     - pass
-   * - electrical
-     - 166 pins over the slew limit
-     - 1,140 pins over (``scan_en`` loads)
-   * - gatesim
-     - assertion at the first edges
-     - 22 of 22 runs pass
-
-The ``scan_out[35]`` hold miss was hidden in the first run of this pass by a
-shift-mode hold cut from ``ring_clk`` to ``clk`` that also took in the port,
-which the ``constrained`` check failed. The cut now ends at ``clk``'s
-registers, and the miss shows: the ring's clock reaches its registers about
-450 ps before the core's mean arrival, which the port budget counts from.
+The setup loss is new in this pass. Hold repair on the placement estimate
+put up to nine BUFx2 hold buffers on each tile input, and legalization moved
+them up to 92 um apart (HPWL +3.8%). On routed wires each of them drives
+10 to 14 fF at 90 to 120 ps of slew, and ``tile_in_tdata[114]`` reaches its
+register 672 ps after the input delay, against about 440 ps available. The
+next pass repairs hold on the global routes again, with the ring path padded
+before routing, and runs the ECO round.

@@ -4,7 +4,7 @@ push_lane: second pass to GDS
 This pass rebuilt the partition from synthesis to GDS on 8 threads, after
 the first whole sign-off (``runs/push_lane_first_final.rst``) had left
 gatesim, rtl, clocks, electrical and hold open. It is the database of the
-recorded sign-off run ``runs/push_lane_signoff.txt``.
+recorded sign-off run ``runs/push_lane_second_signoff.txt``.
 
 Causes and fixes
 ----------------

@@ -25,4 +25,5 @@ fgp_array_m7dense,fgp_array,route,845.856 x 208.710,,,,,,,,,,stopped: global rou
 fgp_array_spine24,fgp_array,place,845.856 x 220.590,25186,,,,2.7,0,,0,,24 um spine: no overflow in a global route probe
 push_lane_pass2,push_lane,final,194.400 x 97.200,44673,6566,52.0,8.6,94.1,0,-4.1,0,0,sign-off 27 passed; hold -4.1 ps at FF on one endpoint; one-buffer ECO crashed the detailed router
 fgp_array_pass2,fgp_array,final,845.856 x 220.590,25175,4698,84.7,4.5,-20.3,-97.8,-9.7,0,0,trunk and balanced tree; setup -20.3 ps at SS (tile_in), hold -9.7 ps at FF, scan_out[35] shift hold -454 ps
-push_lane_pass3,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.2,88.3,0,4.1,0,0,SIGNOFF PASS (28 passed); route hold margin 20 ps; 2713 hold buffers at global route
+push_lane_pass3,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,0,0,SIGNOFF PASS (28 passed); route hold margin 20 ps; 2713 hold buffers at global route
+fgp_array_pass3,fgp_array,final,845.856 x 220.590,24392,5029,84.9,4.0,-247.0,-3088,-3.9,0,0,hold repaired on the placement estimate; scan_out[35] shift hold met; setup -247 ps at the tile input; slew 32 pins; sign-off 26 passed

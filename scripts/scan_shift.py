@@ -287,7 +287,8 @@ def trace_chains(module, chains, label):
                 else:
                     loads.setdefault(find(net_name(net)), []).append((name, pin))
 
-    # Scan loads of a net, through buffers and inverters
+    # Scan loads of a net, through buffers and inverters. Hold padding and slew
+    # repair put more than 16 buffers on some of the top's scan paths.
     def sinks(net, depth=0):
         found = []
         for name, pin in loads.get(find(net), []):
@@ -298,12 +299,12 @@ def trace_chains(module, chains, label):
                 found.append((name, "Q"))
             elif master.startswith("AND2") and name.startswith("scan_out_gate") and pin == "A":
                 found.append((name, "Y"))
-            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and depth < 16 and "Y" in pins:
+            elif re.match(r"(BUF|INV|HB)", master) and pin == "A" and depth < 64 and "Y" in pins:
                 found += sinks(net_name(pins["Y"]), depth + 1)
         return found
 
     def driven_from_port(net, port):
-        for depth in range(16):
+        for depth in range(64):
             if find(net) == find(port):
                 return True
             driver = drivers.get(find(net))
@@ -317,7 +318,7 @@ def trace_chains(module, chains, label):
             return True
         for name, pin in loads.get(find(net), []):
             master, pins = module.instances[name]
-            if re.match(r"(BUF|INV|HB)", master) and pin == "A" and depth < 16 and "Y" in pins:
+            if re.match(r"(BUF|INV|HB)", master) and pin == "A" and depth < 64 and "Y" in pins:
                 if reaches_port(net_name(pins["Y"]), port, depth + 1):
                     return True
         return False

@@ -34,4 +34,9 @@ set detail_max_displacement {1000 400}
 # that the layout and its sign-off show the remaining faults.
 set route_setup_floor_ps -1250
 # Detailed routing took 19.5 ps of hold at FF from the global-route figure.
+# Hold is repaired on the placement estimate here, since the global router's
+# update after each buffer stalled repair on the global routes (21 minutes
+# without an end at 4,441 endpoints); the ECO round mends the rest on the
+# extracted wires.
 set route_hold_margin_ps 20
+set route_hold_estimate 1

@@ -46,16 +46,17 @@ proc write_eco_slacks {stage} {
 write_eco_slacks eco_before
 
 # REPAIR
-# Hold is repaired with a margin for flat timing, where hold inside a block
-# reads up to 6 ps worse than here. The cells already placed stay locked
-# through legalization, so that only new cells move and only their nets are
-# routed again.
+# Setup and hold are repaired on the extracted wires, each with a margin for
+# the routing again below, which moved slacks by up to 20 ps at the top. The
+# cells already placed stay locked through legalization, so that only new
+# cells move.
 remove_fillers
+# Resizing on a routed database needs the global router's incremental mode,
+# or its callback on the swapped cells crashes.
 global_route -start_incremental
 set db_block [ord::get_db_block]
 # Every cell present now is recorded, whatever its status: the tree's buffers
-# and the taps are FIRM or FIXED, and taken for new cells they lost the wires
-# of their nets (457 nets for one buffer, a million markers).
+# and the taps are FIRM or FIXED.
 set placed {}
 set locked {}
 foreach inst [$db_block getInsts] {
@@ -65,36 +66,52 @@ foreach inst [$db_block getInsts] {
     lappend locked $inst
   }
 }
-repair_timing -hold -hold_margin $eco_hold_margin -skip_last_gasp
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_last_gasp
 foreach script $eco_scripts {
   source $script
 }
 detailed_placement -max_displacement $detail_max_displacement
 
-# Nets of new and resized cells lose their wires.
-set touched {}
+set changed 0
 foreach inst [$db_block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [dict get $placed $name] eq [[$inst getMaster] getName]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
+  incr changed
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again"
+puts "eco: $changed new or resized cells"
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+global_route -end_incremental
+
+# ROUTING AGAIN
+# The detailed router takes up every net that has guides, so a round that
+# destroyed only the changed nets' wires routed every net over its old wires
+# (1.25 million markers at the top), and incremental global routing on the
+# partition left 1,338 nets with guides that missed pins. Every signal wire
+# goes, and the block is routed again, globally as the route stage does and
+# then in detail.
+set destroyed 0
+foreach net [$db_block getNets] {
+  if {[$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets destroyed"
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-$max_routing_layer 0.20
+pin_access
+file delete $reports/eco_congestion.rpt
+global_route -congestion_iterations 50 -congestion_report_file $reports/eco_congestion.rpt -allow_congestion
+if {[file exists $reports/eco_congestion.rpt] && [regexp -line {^violation type} [exec cat $reports/eco_congestion.rpt]]} {
+  flow_fail "eco global route left congested gcells"
+}
 
 # DETAILED ROUTING
 detailed_route -output_drc $reports/eco_drc.rpt -drc_report_iter_step 5 -verbose 1

@@ -13,83 +13,76 @@ pipeline. The kit is ASAP7 and the core clock is 800 MHz.
 
 ![fgp_array after routing](runs/fgp_array_final.png)
 
-The design is **not signed off**. Both levels have gone from RTL to GDS once,
-with stitched scan chains, clock trees, routing and the whole sign-off, and
-the failures of that pass are the work that remains. `signoff/pending` lists
-every check of the sign-off command that does not pass, with its figure, and
-every one of the project's own checks that is unmet or not run. The RTL is not
-frozen.
+The partition `push_lane` is **signed off**: its whole recorded run reads
+`SIGNOFF PASS push_lane: 28 passed` (`runs/push_lane_signoff.txt`). The top
+`fgp_array` is **not signed off**: its whole run passes 26 checks, and
+slack, electrical and clocks are open (`runs/fgp_array_signoff.txt`).
+`signoff/pending` lists every check of the sign-off command that does not
+pass, with its figure, and every one of the project's own checks that is
+unmet. The RTL is frozen at commit 81e768a; a later change under `rtl/`
+names the report, review finding or failing test that calls for it.
 
 ## Targets and results
 
 Each figure names the run or check that made it. Partition figures come from
 the recorded sign-off run (`runs/push_lane_signoff.txt`, `runs/signoff.csv`)
 on the database of `runs/push_lane_final.rst`; top figures from
-`runs/fgp_array_final.rst`.
+`runs/fgp_array_signoff.txt` on the database of `runs/fgp_array_final.rst`.
+The project's own checks ran on those two databases.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Array throughput (`bench_cycles_per_particle`) | at most 16 cycles | 13.55 | sign-off bench, `test=workload` |
 | Slowest partition (`bench_partition_cycles_per_particle`) | at most 128 cycles | 109.45 | same |
 | Latency of a particle at 4 lanes | at most 256 cycles | 219 (`bench_latency_max`) | sign-off bench, `test=stalls` |
-| Bench runs | all pass | 11 of 11 at both levels on RTL | sign-off `bench` |
-| Coverage, lines and branches | at least 90% | 98.9% and 98.2% (partition), 99.1% and 97.8% (top) | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | pass at both levels | sign-off `mutants` |
-| Partition setup, SS, extracted | met | +94.1 ps | sign-off `slack` |
-| Partition hold, every mode and corner | met | -4.1 ps at FF on one endpoint (`bist_chain_out`) | sign-off `slack` (open) |
-| Partition port registers | within 62.5 ps of the mean | pass at every corner | sign-off `clocks` |
-| Partition DRC, LVS, routing, grid | clean | 0 markers beyond stock ones, LVS passes, 0 router violations | sign-off |
-| Partition IR drop at the workload's power | at most 0.6% | pass at 33.4 mW | sign-off `ir` |
-| Partition utilization | 54% at 2:1 | 52.0% (194.4 x 97.2 um) | `make utilization-check` |
-| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops (10 lockups), top 1,334 to 1,335 (9 lockups); all 36 shift on the final netlists | `make scan-shift` |
-| Top outline and channels | channels at most 12 um | 845.856 x 220.590 um, channels 11.664 um, spine 24 um | runs/fgp_array_final.rst |
-| Top setup and hold | met | -20.3 ps setup at SS (tile input), -9.7 ps hold at FF, -454.0 ps shift hold at `scan_out[35]` | sign-off `slack` (open) |
-| Top DRC, LVS, routing, grid, crossings | clean | routing 0 violations, LVS, grid and crossings pass; drc not reported | sign-off |
-| SLVT share | at most 35% of cells | 8.6% (partition), 4.5% (top), 8.2% (array) on the final databases | `make slvt-check` |
-| Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 26.2%, reported and not judged | `make idle-power-check` |
-| Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD with the partition's 0.69%, with 20 um bump pads | `make ir-check` |
-| MBIST on the final netlists | within 50,000 cycles | 5,920 cycles from the start to done, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
-| Flat timing across the levels | met | setup -70.9 ps (SS, capture), hold -9.7 ps (FF), shift hold -508.3 ps | `make flat-timing` (open) |
+| Bench runs | all pass | 12 of 12 at both levels on RTL, 24 netlist runs at each level | sign-off `bench`, `gatesim` |
+| Coverage, lines and branches | at least 90% | 98.9% and 98.3% (partition), 99.1% and 97.9% (top) | sign-off `coverage` |
+| Mutants | 26 of 30 and 14 of 20 | partition 29 and 20, top 27 and 18 | sign-off `mutants` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/push_lane_signoff.txt` |
+| Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
+| Partition utilization | 54% at 2:1 | 53.0% (194.4 x 97.2 um) | `make utilization-check` |
+| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups) | placement stage, `make scan-shift` |
+| Top setup, every mode | met | -247.0 ps at SS, 92 endpoints at the tile and particle inputs | sign-off `slack` (open) |
+| Top hold, every mode | met | -3.9 ps at FF, 6 endpoints; shift passes | sign-off `slack` (open) |
+| Top slew | 320 ps | 32 pins over at SS, worst 615 ps | sign-off `electrical` (open) |
+| Top clock-pin slew at TT | 60 ps | 65.9 ps on 3 pins | sign-off `clocks` (open) |
+| Top DRC, LVS, routing, grid, crossings, levels | clean | pass | sign-off |
+| SLVT share | at most 35% of cells | 8.1% (partition), 4.0% (top), 7.8% (array) | `make slvt-check` |
+| Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.3%, reported and not judged | `make idle-power-check` |
+| Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.43% on VSS | `make ir-check` |
+| MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
+| Flat timing across the levels | met | setup -302.9 ps (SS, capture, tile input), hold -3.9 ps (FF); shift +35.8 ps | `make flat-timing` (open) |
+| Port-register skew across the levels | 30 ps a pair | 7,677 of 12,485 pairs beyond, worst -240.1 ps | `make port-skew` (open) |
 | Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels; not run on netlists | `make reset-xcheck` |
 
 ## What is closed and what is open
 
-Closed in this pass:
+Closed:
 
-- Scan: four chains a level, stitched in placement order with DLLx1 lockup
-  latches, chain order written for the hand-off, a shift simulation through
-  every chain, and a floorplan check that traces every chain.
-- The partition from synthesis to GDS, its timing views from the routed
-  database one corner a session, and its first whole sign-off (22 checks
-  pass, 6 open).
-- The top from its views to GDS with the eight partitions, and its whole
-  sign-off run (`runs/fgp_array_signoff.txt`). That run's drc and rtl checks
-  had not reported when this pass ended.
-- The project's own checks as make targets, each seen to fail on a damaged
-  input: scan shift, MBIST on the netlists with a stuck SRAM bit, flat timing,
-  skew at port registers across the levels, utilization, SLVT share, idle
-  power and scaled IR drop.
-- Coverage is in CI. Every stage of the flow runs again when the content of
-  its inputs changes, not their dates.
+- The partition, from synthesis to GDS and its views, signed off in every
+  mode. Hold after detailed routing was mended by a route-stage hold margin
+  of 20 ps.
+- The top's shift hold at `scan_out[35]` (-454 ps before): the flow now times
+  the ring registers' path to that port as shift does and pads it.
+- Slew at the top, from 1,140 pins over the limit to 32, by repair with
+  margins on the global routes.
+- A core reset at the tile-number wrap (`test=wrap_reset`), and a test of
+  deep FMA cancellations that catches a partition mutant that had survived.
+- RTL freeze, at commit 81e768a.
 
 Open (see `signoff/pending` for each figure):
 
-- Hold at the partition's input ports and on `bist_mode`, the port-register
-  skew of both levels, and the top's clock tree, whose gated branches leave
-  registers up to 650 ps apart at SS.
-- The top's tile input path misses setup at SS, because `tile_in_tvalid`
-  fans out to 130 registers in the cycle it arrives, after 650 ps outside.
-- The gate-level bench: an assertion in `lane_credits` fires at the first
-  clock edge of a netlist run from random or all-ones registers, before the
-  registered core reset has taken its value.
-- 764 partition registers whose next states the `rtl` check finds different
-  from the RTL, most of them built from memories by synthesis. Not traced.
-- The scaled IR drop at the top, about 8% on the floorplan against 3%: the
-  M8 and M9 straps and one bump point each are too weak.
-- The hold round on the routed database (`flow/lib/eco.tcl`): its
-  incremental detailed route did not converge and the round is off.
-- RTL freeze is not declared, since the gate-level bench and the `rtl` check
-  still call for changes.
+- Top setup at the tile and particle inputs, -247.0 ps. Hold was repaired on
+  the placement estimate in this pass, because repair on the global routes
+  stalled, and legalization then spread the input hold buffers up to 92 um
+  apart (`runs/fgp_array_final.rst`). The second pass had missed here by
+  20.3 ps.
+- Top hold at FF (-3.9 ps), 32 pins over the slew limit, and clock-pin slew
+  at TT on 3 registers.
+- The ECO round on the routed database works but is off: it routes the
+  whole block again, and a trial on the second pass's top left -3.7 ps of
+  hold and -21.2 ps of setup.
+- Flat timing across the levels and the port-register skew across them.
 
 Weaknesses that we found and list:
 
@@ -98,12 +91,20 @@ Weaknesses that we found and list:
   (these pins change only between 10 ns shift cycles) and has no assertion.
 - Sign-off's modes hold every wrapper in WS_BYPASS, so the boundary
   register's paths are timed and repaired by the flow alone, not signed off.
-- The surviving mutants are unreachable from the ports or only cost power
-  (clock-gate and SRAM read enables held on).
-- A netlist MBIST bench on the RTL showed the same `lane_credits` assertion
-  right after reset, and a four-state top netlist run left the ring response
+- In flat timing the port budgets count from the mean clock arrival over all
+  registers, the partitions' included, which lies later than the top's own
+  mean; the top's input paths therefore read about 50 ps worse there than in
+  the top's sign-off.
+- The cross-level skew check holds each pair to 30 ps, stricter than the two
+  levels' own rule of 30 ps from each level's mean, and counts the enable
+  pins of the collectors' clock gates as port registers.
+- Surviving mutants with no test: at the partition, one that is equivalent
+  (bit 0 of a `>= 2` compare on three bits); at the top, one unreachable
+  leading-zero bit (the sums stay below 2^39), one equivalent MAC buffer
+  enable, and three that only keep clock gates or SRAM reads on.
+- A netlist MBIST bench on the RTL showed a `lane_credits` assertion right
+  after reset, and a four-state top netlist run left the ring response
   unknown; neither has been traced.
-- No bench run resets the core at the tile-number wrap itself.
 - `MAC_LANES` stays at 4. At 2 lanes the partition comes nearest the planned
   30,000 cells but misses both locked throughput goals (16 and 128 cycles).
 
