@@ -3,11 +3,18 @@
 # whole block again on its guides. A trial round on the second pass's routed
 # top, with margins of 0 and 15 ps, took hold from -10.8 to -3.7 ps at FF and
 # setup from -19.1 to -21.2 ps at SS (one path each), since routing again
-# moves slacks by up to 20 ps, and it costs a detailed route of about 30
-# minutes. No round runs in this pass; the margins below are those of the
-# next trial. Each entry of eco_scripts is a script under eco/ that edits the
-# routed database in a round.
-set eco_round 0
+# moves slacks by up to 20 ps, so this round keeps 20 ps on both. Each entry
+# of eco_scripts is a script under eco/ that edits the routed database in a
+# round.
+set eco_round 1
 set eco_setup_margin 20
 set eco_hold_margin 20
 set eco_scripts {}
+
+# Clock pins above 70 ps at SS get a larger leaf buffer or clock gate: the
+# limit is 60 ps at TT, where the third pass missed it on three pins.
+set eco_clock_slew_ps 70
+set eco_clock_sizes {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}

@@ -28,15 +28,22 @@ set place_density 0.60
 # takes moves of up to half a partition's height.
 set detail_max_displacement {1000 400}
 
+# CLOCK TREE TIMING REPAIR
+# Hold is repaired with 15 ps in hand on the placement estimate after the
+# tree, where setup is judged on the same estimate, so that few endpoints are
+# left for repair on the global routes.
+set cts_hold_margin_ps 15
+
 # ROUTING
-# The first pass goes to detailed routing with the top's clock tree as it is,
-# whose skew between gated branches misses setup by a few hundred ps, so
-# that the layout and its sign-off show the remaining faults.
+# Every pass goes on to detailed routing whatever its setup slack at the
+# global route, so that the layout and its sign-off show the faults left.
 set route_setup_floor_ps -1250
-# Detailed routing took 19.5 ps of hold at FF from the global-route figure.
-# Hold is repaired on the placement estimate here, since the global router's
-# update after each buffer stalled repair on the global routes (21 minutes
-# without an end at 4,441 endpoints); the ECO round mends the rest on the
-# extracted wires.
-set route_hold_margin_ps 20
-set route_hold_estimate 1
+# Hold is repaired on the global routes again. The third pass repaired it on
+# the placement estimate, where the tile inputs' setup looked better than on
+# the global routes, and the hold buffers that it put on them cost 226 ps of
+# setup once routed. On the global routes the router updates its routes
+# after each buffer (over 20 minutes for 4,441 endpoints), so the margin falls
+# to 0 when more than 1,500 endpoints lie within it, and the ECO round mends
+# the rest on the extracted wires.
+set route_hold_margin_ps 15
+set route_hold_endpoint_cap 1500

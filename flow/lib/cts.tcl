@@ -488,7 +488,12 @@ read_constraints
 repair_design
 
 # Timed flat at the top, hold inside a block reads up to 6 ps worse than here.
+# A level may keep more (cts_hold_margin_ps), so that hold repair on the
+# global routes has few endpoints left.
 set hold_margin 6
+if {[info exists cts_hold_margin_ps]} {
+  set hold_margin $cts_hold_margin_ps
+}
 repair_timing -setup -hold -hold_margin $hold_margin -skip_last_gasp
 global_connect
 

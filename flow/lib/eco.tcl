@@ -66,6 +66,44 @@ foreach inst [$db_block getInsts] {
     lappend locked $inst
   }
 }
+# CLOCK SLEW
+# Leaf buffers and clock gates whose registers' clock pins read more than
+# eco_clock_slew_ps at SS on the extracted wires move up one size in their
+# list of eco_clock_sizes, ahead of the timing repair that then sees their
+# earlier arrival. At the top, three clock pins missed the 60 ps limit at TT
+# in the third pass.
+if {[info exists eco_clock_slew_ps]} {
+  set upsized {}
+  set seen {}
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $eco_clock_slew_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} continue
+    set driver [[$net getFirstOutput] getInst]
+    set name [$driver getName]
+    if {$name in $seen} continue
+    lappend seen $name
+    set master [[$driver getMaster] getName]
+    set larger ""
+    foreach sizes $eco_clock_sizes {
+      set size [lsearch -exact $sizes $master]
+      if {$size >= 0 && $size < [llength $sizes] - 1} {
+        set larger [lindex $sizes [expr {$size + 1}]]
+      }
+    }
+    if {$larger eq ""} {
+      puts [format "eco: clock pin %s at %.1f ps behind %s (%s), not upsized" [get_full_name $pin] $slew $name $master]
+      continue
+    }
+    replace_cell $name $larger
+    $driver setPlacementStatus PLACED
+    lappend upsized $name
+    puts [format "eco: clock pin %s at %.1f ps: %s from %s to %s" [get_full_name $pin] $slew $name $master $larger]
+  }
+  puts "eco: [llength $upsized] clock buffers upsized"
+}
 repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_last_gasp
 foreach script $eco_scripts {
   source $script

@@ -67,6 +67,18 @@ if {[info exists route_hold_margin_ps]} {
 # at the top the global router's update after each hold buffer took over 20
 # minutes for a few thousand endpoints, and the ECO round on the extracted
 # wires mends what the estimate leaves.
+# A level may also cap the endpoints that hold repair takes on the global
+# routes (route_hold_endpoint_cap): above the cap the margin falls to 0, so
+# that only real misses get buffers and the ECO round mends the rest.
+if {[info exists route_hold_endpoint_cap]} {
+  set near [llength [find_timing_paths -path_delay min -scenes ff -group_path_count [expr {$route_hold_endpoint_cap + 1}] \
+    -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $hold_margin]]
+  puts "global route: $near endpoints within $hold_margin ps of hold at FF (cap $route_hold_endpoint_cap)"
+  if {$near > $route_hold_endpoint_cap} {
+    set hold_margin 0
+    puts "global route: hold margin lowered to 0 ps"
+  }
+}
 if {[info exists route_hold_estimate] && $route_hold_estimate} {
   repair_timing -setup -skip_last_gasp
   estimate_parasitics -placement
