@@ -3,12 +3,14 @@
 # whole block again on its guides. A trial round on the second pass's routed
 # top, with margins of 0 and 15 ps, took hold from -10.8 to -3.7 ps at FF and
 # setup from -19.1 to -21.2 ps at SS (one path each), since routing again
-# moves slacks by up to 20 ps, so this round keeps 20 ps on both. Each entry
+# moves slacks by up to 20 ps. This round keeps 20 ps of setup and 15 ps of
+# hold: with 20 ps, 3,120 endpoints took 3,058 new or resized cells on the
+# fourth pass's routed top. Each entry
 # of eco_scripts is a script under eco/ that edits the routed database in a
 # round.
 set eco_round 1
 set eco_setup_margin 20
-set eco_hold_margin 20
+set eco_hold_margin 15
 set eco_scripts {}
 
 # Clock pins above 70 ps at SS get a larger leaf buffer or clock gate: the

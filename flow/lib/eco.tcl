@@ -121,7 +121,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_connect
-global_route -end_incremental
+# Every signal wire is destroyed and routed again below, so congestion that
+# the incremental update leaves does not stop the round (GRT-0116 at the top,
+# after 3,058 new or resized cells).
+global_route -end_incremental -allow_congestion
 
 # ROUTING AGAIN
 # The detailed router takes up every net that has guides, so a round that
