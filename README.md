@@ -15,8 +15,9 @@ pipeline. The kit is ASAP7 and the core clock is 800 MHz.
 
 The partition `push_lane` is **signed off**: its whole recorded run reads
 `SIGNOFF PASS push_lane: 28 passed` (`runs/push_lane_signoff.txt`). The top
-`fgp_array` is **not signed off**: its whole run passes 26 checks, and
-slack, electrical and clocks are open (`runs/fgp_array_signoff.txt`).
+`fgp_array` is **not signed off**: its whole run (without drc and rtl, which were still running at this commit) passes 24 checks, and
+slack (hold only: -2.8 ps at FF), electrical and clocks are open
+(`runs/fgp_array_signoff.txt`). Its setup is met in every mode.
 `signoff/pending` lists every check of the sign-off command that does not
 pass, with its figure, and every one of the project's own checks that is
 unmet. The RTL is frozen at commit 81e768a; a later change under `rtl/`
@@ -42,17 +43,17 @@ The project's own checks ran on those two databases.
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% (194.4 x 97.2 um) | `make utilization-check` |
 | Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups) | placement stage, `make scan-shift` |
-| Top setup, every mode | met | -247.0 ps at SS, 92 endpoints at the tile and particle inputs | sign-off `slack` (open) |
-| Top hold, every mode | met | -3.9 ps at FF, 6 endpoints; shift passes | sign-off `slack` (open) |
-| Top slew | 320 ps | 32 pins over at SS, worst 615 ps | sign-off `electrical` (open) |
-| Top clock-pin slew at TT | 60 ps | 65.9 ps on 3 pins | sign-off `clocks` (open) |
+| Top setup, every mode | met | met at every corner in every mode, worst +11.1 ps at SS | sign-off `slack` |
+| Top hold, every mode | met | -2.8 ps at FF on 7 endpoints in every mode (9.1 ps in all) | sign-off `slack` (open) |
+| Top slew | 320 ps | 40 pins over at SS, worst 615 ps (`scan_out[32]` path) | sign-off `electrical` (open) |
+| Top clock-pin slew at TT | 60 ps | 63.2 ps on 3 pins | sign-off `clocks` (open) |
 | Top DRC, LVS, routing, grid, crossings, levels | clean | pass | sign-off |
-| SLVT share | at most 35% of cells | 8.1% (partition), 4.0% (top), 7.8% (array) | `make slvt-check` |
-| Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.3%, reported and not judged | `make idle-power-check` |
+| SLVT share | at most 35% of cells | 8.1% (partition), 4.9% (top), 7.9% (array) | `make slvt-check` |
+| Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.9%, reported and not judged | `make idle-power-check` |
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.43% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
-| Flat timing across the levels | met | setup -302.9 ps (SS, capture, tile input), hold -3.9 ps (FF); shift +35.8 ps | `make flat-timing` (open) |
-| Port-register skew across the levels | 30 ps a pair | 7,677 of 12,485 pairs beyond, worst -240.1 ps | `make port-skew` (open) |
+| Flat timing across the levels | met | setup -21.5 ps (SS, capture, top input paths), hold -2.8 ps (FF), shift hold -8.8 ps (FF, one endpoint) | `make flat-timing` (open) |
+| Port-register skew across the levels | 30 ps a pair | 6,576 of 11,455 pairs beyond, worst -207.1 ps | `make port-skew` (open) |
 | Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels; not run on netlists | `make reset-xcheck` |
 
 ## What is closed and what is open
@@ -60,29 +61,32 @@ The project's own checks ran on those two databases.
 Closed:
 
 - The partition, from synthesis to GDS and its views, signed off in every
-  mode. Hold after detailed routing was mended by a route-stage hold margin
-  of 20 ps.
-- The top's shift hold at `scan_out[35]` (-454 ps before): the flow now times
-  the ring registers' path to that port as shift does and pads it.
-- Slew at the top, from 1,140 pins over the limit to 32, by repair with
-  margins on the global routes.
-- A core reset at the tile-number wrap (`test=wrap_reset`), and a test of
-  deep FMA cancellations that catches a partition mutant that had survived.
-- RTL freeze, at commit 81e768a.
+  mode. A rebuild from an empty build folder repeated its recorded figures
+  exactly (`runs/push_lane_rebuild_signoff.txt`).
+- Top setup in every mode (-247.0 ps in the third pass). Hold is no longer
+  repaired on the placement estimate at the route stage but on the global
+  routes, after a tree-stage repair with 15 ps in hand; the ECO round then
+  repairs setup and hold on the extracted wires and routes the block again
+  (`runs/fgp_array_final.rst`).
+- The top's shift hold at `scan_out[35]`, slew from 1,140 pins to 40, a core
+  reset at the tile-number wrap, a test of deep FMA cancellations, and RTL
+  freeze at commit 81e768a, as before.
 
 Open (see `signoff/pending` for each figure):
 
-- Top setup at the tile and particle inputs, -247.0 ps. Hold was repaired on
-  the placement estimate in this pass, because repair on the global routes
-  stalled, and legalization then spread the input hold buffers up to 92 um
-  apart (`runs/fgp_array_final.rst`). The second pass had missed here by
-  20.3 ps.
-- Top hold at FF (-3.9 ps), 32 pins over the slew limit, and clock-pin slew
-  at TT on 3 registers.
-- The ECO round on the routed database works but is off: it routes the
-  whole block again, and a trial on the second pass's top left -3.7 ps of
-  hold and -21.2 ps of setup.
-- Flat timing across the levels and the port-register skew across them.
+- Top hold, -2.8 ps at FF on 7 endpoints, from the stream buffers into the
+  tile loader. The ECO round repaired hold to +15 ps on the extracted wires;
+  routing the whole block again took up to 18 ps of it back.
+- Top slew: 40 pins over the limit at SS. The worst, 615 ps, is on the path
+  of `scan_out[32]`, whose two repair buffers stand 200 um apart along the
+  die's bottom edge. The chain ends far from its port.
+- Top clock-pin slew at TT: 63.2 ps against 60 on 3 registers of
+  `g_result_count[7]`. The ECO round upsizes a leaf only above 70 ps at SS,
+  and these pins stayed below that.
+- Flat timing across the levels: setup -21.5 ps on the top's input paths,
+  where the top alone meets it (see the weakness below), hold -2.8 ps, and
+  shift hold -8.8 ps on one endpoint.
+- Port-register skew across the levels.
 
 Weaknesses that we found and list:
 
