@@ -74,7 +74,7 @@ Sign-off
 --------
 
 ``signoff run -j 9 --record signoff/fgp_array.toml`` on this database
-(``runs/fgp_array_signoff.txt``):
+(``runs/fgp_array_signoff.txt``) reads ``SIGNOFF OPEN fgp_array: 26 passed``, with slack, clocks and electrical open, each with its row in ``signoff/pending``:
 
 - **slack** open: setup is met at every corner in every mode. Hold misses
   by 2.8 ps at FF in every mode, on 7 endpoints (9.1 ps in all). The worst
@@ -98,7 +98,7 @@ The project's own checks ran on this database and the rebuilt partition:
   -207.1 ps.
 - Scan shift and netlist MBIST pass.
 - Utilization, SLVT share and idle power pass: 84.7%; 8.1%, 4.9% and 7.9%;
-  3.9% of push for the array.
+  3.9% of push for the array. Scaled IR passes: 1.44% on VDD and 1.37% on VSS.
 
 Next
 ----

@@ -15,7 +15,7 @@ pipeline. The kit is ASAP7 and the core clock is 800 MHz.
 
 The partition `push_lane` is **signed off**: its whole recorded run reads
 `SIGNOFF PASS push_lane: 28 passed` (`runs/push_lane_signoff.txt`). The top
-`fgp_array` is **not signed off**: its whole run (without drc and rtl, which were still running at this commit) passes 24 checks, and
+`fgp_array` is **not signed off**: its whole run reads `SIGNOFF OPEN fgp_array: 26 passed`, and
 slack (hold only: -2.8 ps at FF), electrical and clocks are open
 (`runs/fgp_array_signoff.txt`). Its setup is met in every mode.
 `signoff/pending` lists every check of the sign-off command that does not
@@ -50,7 +50,7 @@ The project's own checks ran on those two databases.
 | Top DRC, LVS, routing, grid, crossings, levels | clean | pass | sign-off |
 | SLVT share | at most 35% of cells | 8.1% (partition), 4.9% (top), 7.9% (array) | `make slvt-check` |
 | Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.9%, reported and not judged | `make idle-power-check` |
-| Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.43% on VSS | `make ir-check` |
+| Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
 | Flat timing across the levels | met | setup -21.5 ps (SS, capture, top input paths), hold -2.8 ps (FF), shift hold -8.8 ps (FF, one endpoint) | `make flat-timing` (open) |
 | Port-register skew across the levels | 30 ps a pair | 6,576 of 11,455 pairs beyond, worst -207.1 ps | `make port-skew` (open) |
