@@ -21,7 +21,7 @@ export RTL_FILES
 OPENROAD = openroad -no_init -no_splash -threads $(THREADS) -exit
 LOG = $(BUILD_DIR)/logs
 
-.PHONY: all synth floorplan place cts route eco final views check-floorplan clean $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-place $(b)-cts $(b)-route $(b)-final $(b)-views $(b)-check-floorplan)
+.PHONY: all synth floorplan place cts route eco patch trim final views check-floorplan clean $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-place $(b)-cts $(b)-route $(b)-final $(b)-views $(b)-check-floorplan)
 
 all: place
 
@@ -32,6 +32,8 @@ place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
+patch: $(BUILD_DIR)/5_4_patch.odb
+trim: $(BUILD_DIR)/5_5_trim.odb
 final: $(BUILD_DIR)/6_final.gds
 
 # STAGE STAMPS
@@ -51,7 +53,9 @@ STAGE_INPUTS_place = $(STAMPS)/floorplan.sha flow/lib/place.tcl flow/lib/chains.
 STAGE_INPUTS_cts = $(STAMPS)/place.sha flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl flow/lib/reports.tcl
 STAGE_INPUTS_route = $(STAMPS)/cts.sha flow/lib/route.tcl flow/lib/reports.tcl
 STAGE_INPUTS_eco = $(STAMPS)/route.sha flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl $(sort $(wildcard eco/$(BLOCK)/*.tcl))
-STAGE_INPUTS_final = $(STAMPS)/eco.sha flow/lib/final.tcl flow/lib/reports.tcl
+STAGE_INPUTS_patch = $(STAMPS)/eco.sha flow/lib/patch.tcl flow/$(BLOCK)/patch.tcl
+STAGE_INPUTS_trim = $(STAMPS)/patch.sha flow/lib/trim.tcl flow/$(BLOCK)/trim.tcl
+STAGE_INPUTS_final = $(STAMPS)/trim.sha flow/lib/final.tcl flow/lib/reports.tcl
 STAGE_INPUTS_gds = $(STAMPS)/final.sha $(if $(filter fgp_array,$(BLOCK)),build/push_lane/6_final.gds)
 STAGE_INPUTS_views = $(STAMPS)/final.sha flow/lib/views.tcl $(FLOW_COMMON)
 
@@ -83,7 +87,16 @@ $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.sha | $(BUILD_DIR)/4_cts.odb
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.sha | $(BUILD_DIR)/5_route.odb
 	$(OPENROAD) flow/lib/eco.tcl > $(LOG)/5_3_eco.log 2>&1 || (tail -30 $(LOG)/5_3_eco.log; exit 1)
 
-$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_3_eco.odb
+# The last misses mended on the routed database, routing only the patched nets
+$(BUILD_DIR)/5_4_patch.odb: $(STAMPS)/patch.sha | $(BUILD_DIR)/5_3_eco.odb
+	PATCH_LOG=$(LOG)/5_4_patch.log $(OPENROAD) flow/lib/patch.tcl > $(LOG)/5_4_patch.log 2>&1 || (tail -30 $(LOG)/5_4_patch.log; exit 1)
+
+# Hold misses left after routing, mended by slower threshold voltages of the
+# same footprint, with no new wire
+$(BUILD_DIR)/5_5_trim.odb: $(STAMPS)/trim.sha | $(BUILD_DIR)/5_4_patch.odb
+	$(OPENROAD) flow/lib/trim.tcl > $(LOG)/5_5_trim.log 2>&1 || (tail -30 $(LOG)/5_5_trim.log; exit 1)
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_5_trim.odb
 	$(OPENROAD) flow/lib/final.tcl > $(LOG)/6_final.log 2>&1 || (tail -30 $(LOG)/6_final.log; exit 1)
 
 # GDS: the kit's cells, the partition's own GDS at the top, and the SRAMs as

@@ -102,7 +102,7 @@ that covers it. Bench runs are named by their plusargs (``test=...``).
        the core that the area needs.
      - low
      - Figures corrected, and the outline is set from the first placement.
-     - top global route (runs/fgp_array_final.rst); partition utilization
+     - top global route (runs/fgp_array_fourth_final.rst); partition utilization
        from the final database (``make utilization-check``)
    * - 12
      - After a clean core reset the distributor discarded beats through the

@@ -107,6 +107,37 @@ elapsed parasitics
 # port loads. The top's SPEF read again alone would lose its joins to the
 # partitions.
 set ::clock_tree_built 1
+# The top's SDC counts its port budgets from the mean clock arrival over the
+# registers that it sees. At the top's own sign-off those are the top's
+# registers, the partitions being views; flat, the partitions' registers
+# would outnumber them 16 to 1 and move the mean some 100 ps later, so that
+# every top input read that much worse than at sign-off. Flat, the registers
+# inside a partition instance are therefore left out of that mean: once the
+# SDC has sourced the sign-off command's SDC helpers, the helper that lists
+# the registers' latencies is given a filter.
+proc top_registers_only {command code result op} {
+  global partitions
+  if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::all_latencies] ne ""} {
+    return
+  }
+  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
+  proc ::clock_arrival::latencies {{skip {}}} {
+    set found {}
+    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+      dict for {pin corners} $pins {
+        set name [sta::get_full_name $pin]
+        set slash [string first / $name]
+        if {$slash > 0 && [string range $name 0 [expr {$slash - 1}]] in $::partitions} continue
+        dict set found $clock $pin $corners
+      }
+    }
+    return $found
+  }
+  puts "flat: the SDC's mean clock arrival counts only the top's own registers"
+}
+if {$level eq "flat"} {
+  trace add execution source leave top_registers_only
+}
 if {[catch {read_sdc constraints/$design.sdc} message]} {
   stop "constraints/$design.sdc: $message"
 }

@@ -2,7 +2,7 @@ source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 read_libraries {SS FF}
 
-read_db $build/5_3_eco.odb
+read_db $build/5_5_trim.odb
 set reports $build/reports
 
 # DATABASE, DEF AND NETLIST

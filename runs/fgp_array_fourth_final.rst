@@ -7,7 +7,7 @@ exactly (``runs/push_lane_rebuild_signoff.txt``), and the top on 12 threads
 from synthesis to GDS, with the ECO round of commit a1ce4fc. The third pass
 (``runs/fgp_array_third_final.rst``) had lost 226 ps of setup at the tile
 input to hold buffers that were placed on the placement estimate. The sign-off
-record of this pass is ``runs/fgp_array_signoff.txt``.
+record of this pass is ``runs/fgp_array_fourth_signoff.txt``.
 
 Changes
 -------
@@ -74,7 +74,7 @@ Sign-off
 --------
 
 ``signoff run -j 9 --record signoff/fgp_array.toml`` on this database
-(``runs/fgp_array_signoff.txt``) reads ``SIGNOFF OPEN fgp_array: 26 passed``, with slack, clocks and electrical open, each with its row in ``signoff/pending``:
+(``runs/fgp_array_fourth_signoff.txt``) reads ``SIGNOFF OPEN fgp_array: 26 passed``, with slack, clocks and electrical open, each with its row in ``signoff/pending``:
 
 - **slack** open: setup is met at every corner in every mode. Hold misses
   by 2.8 ps at FF in every mode, on 7 endpoints (9.1 ps in all). The worst

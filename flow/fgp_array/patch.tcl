@@ -1,0 +1,26 @@
+# PATCH ROUND
+# The fourth pass's sign-off left hold -2.8 ps at FF on 7 endpoints, 40 pins
+# over the 320 ps slew limit at SS and 3 clock pins at 63.2 ps at TT against
+# 60 ps. Its flow read the same figures within 1 ps on the same wires, so the
+# margins below are small.
+set patch_round 1
+set patch_hold_margin 10
+# Slew and capacitance margin, in percent of the limits
+set patch_slew_margin 10
+# Clock pins above this slew at TT get a larger leaf buffer or clock gate.
+set patch_clock_slew_ps 57
+set patch_clock_sizes {
+  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  {ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+}
+# A pin without an access point stops the detailed router (DRT-1231): its
+# net then loses its wire too and the router runs again.
+set patch_route_attempts 3
+set patch_clock_buffer BUFx4_ASAP7_75t_L
+set patch_setup_margin 5
+# The patched nets get new global routes, and every net is routed again in
+# detail on its guides. A trial that routed only the patched nets (scope
+# "changed", with every other net's guides cleared) had 294,808 markers a
+# tenth of the way through the router's first pass, against 1,463 for a
+# whole route, and was stopped.
+set patch_route_scope all

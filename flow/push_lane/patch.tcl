@@ -1,0 +1,3 @@
+# PATCH ROUND
+# The partition signs off without one: its routed database passes through.
+set patch_round 0

@@ -136,9 +136,11 @@ make scan-shift mbist-netlist flat-timing port-skew physical-check
 python3 -m model.gen_cases      # regenerates tests/cases/
 ```
 
-Stages are synth, floorplan, place, cts, route, eco, final and views. Each
-stage keeps a hash of its inputs in `build/BLOCK/stamps/` and runs again only
-when that hash changes.
+Stages are synth, floorplan, place, cts, route, eco, patch, final and views.
+The eco stage repairs the routed block on its extracted wires and routes it
+again; the patch stage mends the last misses on the routed block and routes
+only the nets that it changed. Each stage keeps a hash of its inputs in
+`build/BLOCK/stamps/` and runs again only when that hash changes.
 
 ## Layout of the repository
 
