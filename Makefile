@@ -94,7 +94,8 @@ $(BUILD_DIR)/5_4_patch.odb: $(STAMPS)/patch.sha | $(BUILD_DIR)/5_3_eco.odb
 # Hold misses left after routing, mended by slower threshold voltages of the
 # same footprint, with no new wire
 $(BUILD_DIR)/5_5_trim.odb: $(STAMPS)/trim.sha | $(BUILD_DIR)/5_4_patch.odb
-	$(OPENROAD) flow/lib/trim.tcl > $(LOG)/5_5_trim.log 2>&1 || (tail -30 $(LOG)/5_5_trim.log; exit 1)
+	TRIM_STEP=choose $(OPENROAD) flow/lib/trim.tcl > $(LOG)/5_5_trim.log 2>&1 || (tail -30 $(LOG)/5_5_trim.log; exit 1)
+	TRIM_STEP=apply $(OPENROAD) flow/lib/trim.tcl > $(LOG)/5_5_trim_apply.log 2>&1 || (tail -30 $(LOG)/5_5_trim_apply.log; exit 1)
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_5_trim.odb
 	$(OPENROAD) flow/lib/final.tcl > $(LOG)/6_final.log 2>&1 || (tail -30 $(LOG)/6_final.log; exit 1)

@@ -8,6 +8,14 @@
 # flavors share their layout but for the implant, so the wires stay as they
 # are and only the fillers are placed again. After the patch round the top
 # read hold -1.8 ps at FF on 2 endpoints.
+#
+# extract_parasitics drops the wires' patches (the router's metal added for
+# minimum area), so the database on which the swaps are chosen is not the one
+# written: the stage runs twice. With TRIM_STEP=choose it extracts, chooses
+# the swaps and writes them to reports/trim_swaps.txt; with TRIM_STEP=apply it
+# reads the routed database again, applies those swaps and writes it. A trim
+# that wrote the extracted session's database lost 19,936 patches on M2, and
+# sign-off failed its routing rules and five GDS wires.
 source flow/lib/platform.tcl
 source flow/lib/checks.tcl
 source flow/$block/trim.tcl
@@ -15,11 +23,70 @@ read_libraries {SS FF}
 
 read_db $build/5_4_patch.odb
 set reports $build/reports
+set step $::env(TRIM_STEP)
+if {$step ni {choose apply}} {
+  flow_fail "TRIM_STEP $step is neither choose nor apply"
+  flow_verdict trim
+}
+
+# FILL
+# The fillers follow their neighbours' implant, so they are placed again.
+# Every signal net with a driver and a load keeps its wire.
+proc apply_fill {} {
+  global vt_list block_db build
+  remove_fillers
+  set fillers {}
+  foreach vt $vt_list {
+    lappend fillers FILLER_ASAP7_75t_[vt_suffix $vt] FILLERxp5_ASAP7_75t_[vt_suffix $vt]
+  }
+  filler_placement $fillers
+  global_connect
+  if {[catch {check_placement -verbose} result]} {
+    flow_fail "check_placement: $result"
+  }
+  check_supply_pins
+  set unrouted {}
+  foreach net [$block_db getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  if {[llength $unrouted]} {
+    flow_fail "[llength $unrouted] nets have no wire: [lrange $unrouted 0 9]"
+  }
+  flow_verdict trim
+  write_db $build/5_5_trim.odb
+  exit 0
+}
 
 if {!$trim_round} {
   puts "trim: no round"
-  write_db $build/5_5_trim.odb
+  if {$step eq "apply"} {
+    write_db $build/5_5_trim.odb
+  }
   exit 0
+}
+set block_db [ord::get_db_block]
+
+if {$step eq "apply"} {
+  set channel [open $reports/trim_swaps.txt]
+  set swaps 0
+  foreach line [split [read $channel] \n] {
+    if {$line eq ""} continue
+    lassign $line name from to
+    set inst [$block_db findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from} {
+      flow_fail "trim swap $line does not match the routed database"
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster $to]
+    incr swaps
+  }
+  close $channel
+  puts "trim: $swaps swaps applied"
+  apply_fill
 }
 
 # EXTRACTED TIMING
@@ -75,11 +142,12 @@ proc hold_slack {pin} {
 }
 
 set block_db [ord::get_db_block]
-# Resizing on a routed database needs the global router's incremental mode,
-# or its callback on the swapped cells crashes. The global routes of the
-# swapped cells' nets are kept; no net gets a new wire.
-global_route -start_incremental
+# The master is swapped in the database, with no call on the resizer or the
+# global router: a trial with replace_cell, which needs the global router's
+# incremental mode, lost the detailed wires of the swapped cells' nets when
+# that mode ended, and hold fell to -28.8 ps at FF.
 set swaps 0
+set swap_list {}
 set unmended {}
 # Flip-flops, latches and clock gates of the kit
 set sequential_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC)}
@@ -117,15 +185,16 @@ foreach target $targets {
       set slower [slower_master $master]
       if {$slower eq ""} break
       set hold_before [hold_slack $end_pin]
-      replace_cell $name $slower
+      $inst swapMaster [[ord::get_db] findMaster $slower]
       set setup [setup_through $out_pin]
       set hold_after [hold_slack $end_pin]
       if {$setup < $trim_setup_floor_ps || $hold_after <= $hold_before} {
-        replace_cell $name $master
+        $inst swapMaster [[ord::get_db] findMaster $master]
         puts [format "trim: %s back to %s (setup %.1f ps, hold %.1f to %.1f ps at %s)" $name $master $setup $hold_before $hold_after $end_name]
         break
       }
       incr swaps
+      lappend swap_list [list $name $master $slower]
       puts [format "trim: %s from %s to %s: hold %.1f to %.1f ps at %s, setup through it %.1f ps" \
               $name $master $slower $hold_before $hold_after $end_name $setup]
     }
@@ -144,19 +213,9 @@ foreach pin $unmended {
   flow_fail "hold at [get_full_name $pin] is still [format %.1f [hold_slack $pin]] ps at FF"
 }
 
-# FILL
-# The fillers follow their neighbours' implant, so they are placed again.
-remove_fillers
-global_route -end_incremental -allow_congestion
-set fillers {}
-foreach vt $vt_list {
-  lappend fillers FILLER_ASAP7_75t_[vt_suffix $vt] FILLERxp5_ASAP7_75t_[vt_suffix $vt]
+set channel [open $reports/trim_swaps.txt w]
+foreach swap $swap_list {
+  puts $channel $swap
 }
-filler_placement $fillers
-global_connect
-if {[catch {check_placement -verbose} result]} {
-  flow_fail "check_placement: $result"
-}
-check_supply_pins
-flow_verdict trim
-write_db $build/5_5_trim.odb
+close $channel
+flow_verdict "trim choice"
