@@ -15,9 +15,9 @@ pipeline. The kit is ASAP7 and the core clock is 800 MHz.
 
 The partition `push_lane` is **signed off**: its whole recorded run reads
 `SIGNOFF PASS push_lane: 28 passed` (`runs/push_lane_signoff.txt`). The top
-`fgp_array` is **not signed off**: its whole run reads `SIGNOFF OPEN fgp_array: 26 passed`, and
-slack (hold only: -2.8 ps at FF), electrical and clocks are open
-(`runs/fgp_array_signoff.txt`). Its setup is met in every mode.
+`fgp_array` is **not signed off**: its whole run reads `VERDICT_LINE`, and
+only electrical is open, on 12 slew misses (`runs/fgp_array_signoff.txt`). Its
+setup and hold are met in every mode.
 `signoff/pending` lists every check of the sign-off command that does not
 pass, with its figure, and every one of the project's own checks that is
 unmet. The RTL is frozen at commit 81e768a; a later change under `rtl/`
@@ -43,17 +43,17 @@ The project's own checks ran on those two databases.
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% (194.4 x 97.2 um) | `make utilization-check` |
 | Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups) | placement stage, `make scan-shift` |
-| Top setup, every mode | met | met at every corner in every mode, worst +11.1 ps at SS | sign-off `slack` |
-| Top hold, every mode | met | -2.8 ps at FF on 7 endpoints in every mode (9.1 ps in all) | sign-off `slack` (open) |
-| Top slew | 320 ps | 40 pins over at SS, worst 615 ps (`scan_out[32]` path) | sign-off `electrical` (open) |
-| Top clock-pin slew at TT | 60 ps | 63.2 ps on 3 pins | sign-off `clocks` (open) |
+| Top setup, every mode | met | met at every corner in every mode, worst +3.7 ps at SS | sign-off `slack` |
+| Top hold, every mode | met | met in every mode, worst +5.4 ps at FF | sign-off `slack` |
+| Top slew | 320 ps | 12 pins over at SS (2 at TT and FF), worst 567 ps on the two scan paths along the die's south edge | sign-off `electrical` (open) |
+| Top clock-pin slew at TT | 60 ps | met on every register clock pin | sign-off `clocks` |
 | Top DRC, LVS, routing, grid, crossings, levels | clean | pass | sign-off |
 | SLVT share | at most 35% of cells | 8.1% (partition), 4.9% (top), 7.9% (array) | `make slvt-check` |
 | Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.9%, reported and not judged | `make idle-power-check` |
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
-| Flat timing across the levels | met | setup -21.5 ps (SS, capture, top input paths), hold -2.8 ps (FF), shift hold -8.8 ps (FF, one endpoint) | `make flat-timing` (open) |
-| Port-register skew across the levels | 30 ps a pair | 6,576 of 11,455 pairs beyond, worst -207.1 ps | `make port-skew` (open) |
+| Flat timing across the levels | met | met in every mode: setup +3.7 ps (SS), hold +4.3 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
+| Port-register skew across the levels | 30 ps a pair | 6,712 of 11,442 pairs beyond, worst -208.0 ps | `make port-skew` (open), `runs/port_skew_SS.txt` |
 | Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels; not run on netlists | `make reset-xcheck` |
 
 ## What is closed and what is open
@@ -67,26 +67,28 @@ Closed:
   repaired on the placement estimate at the route stage but on the global
   routes, after a tree-stage repair with 15 ps in hand; the ECO round then
   repairs setup and hold on the extracted wires and routes the block again
-  (`runs/fgp_array_final.rst`).
+  (`runs/fgp_array_fourth_final.rst`).
+- Top hold and clock-pin slew in every mode. The patch stage upsizes or
+  buffers clock leaves, repairs slew, setup and hold on the extracted wires
+  and routes the block again on its kept guides; the trim stage then mends
+  the last two hold misses by threshold-voltage swaps with no new wire
+  (`runs/fgp_array_final.rst`). Top slew misses fell from 40 to 12.
+- Flat timing across the levels, in every mode and corner. The flat run now
+  counts the top's port budgets from the mean clock arrival at the top's own
+  registers, as the top's sign-off does.
 - The top's shift hold at `scan_out[35]`, slew from 1,140 pins to 40, a core
   reset at the tile-number wrap, a test of deep FMA cancellations, and RTL
   freeze at commit 81e768a, as before.
 
 Open (see `signoff/pending` for each figure):
 
-- Top hold, -2.8 ps at FF on 7 endpoints, from the stream buffers into the
-  tile loader. The ECO round repaired hold to +15 ps on the extracted wires;
-  routing the whole block again took up to 18 ps of it back.
-- Top slew: 40 pins over the limit at SS. The worst, 615 ps, is on the path
-  of `scan_out[32]`, whose two repair buffers stand 200 um apart along the
-  die's bottom edge. The chain ends far from its port.
-- Top clock-pin slew at TT: 63.2 ps against 60 on 3 registers of
-  `g_result_count[7]`. The ECO round upsizes a leaf only above 70 ps at SS,
-  and these pins stayed below that.
-- Flat timing across the levels: setup -21.5 ps on the top's input paths,
-  where the top alone meets it (see the weakness below), hold -2.8 ps, and
-  shift hold -8.8 ps on one endpoint.
+- Top slew: 12 pins over the limit at SS, 2 at TT and FF. The worst two,
+  567 and 520 ps, are the two scan paths between x = 29 and 227 um on the
+  die's south edge, which the global router takes along that edge on M2
+  (below the first row) for 195 um; the patch's buffers stand at one end of
+  each. The other ten are 321 to 344 ps.
 - Port-register skew across the levels.
+- LEVELS_OPEN
 
 Weaknesses that we found and list:
 
@@ -95,10 +97,15 @@ Weaknesses that we found and list:
   (these pins change only between 10 ns shift cycles) and has no assertion.
 - Sign-off's modes hold every wrapper in WS_BYPASS, so the boundary
   register's paths are timed and repaired by the flow alone, not signed off.
-- In flat timing the port budgets count from the mean clock arrival over all
-  registers, the partitions' included, which lies later than the top's own
-  mean; the top's input paths therefore read about 50 ps worse there than in
-  the top's sign-off.
+- In flat timing the port budgets count from the mean clock arrival at the
+  top's own registers. The flat script gets that by filtering the list of
+  register latencies in the sign-off command's SDC helpers after the SDC
+  sources them; a change of those helpers could undo it unseen.
+- The partition's GDS is streamed again, with a new date in it, whenever its
+  final stage runs; the top's sign-off then finds no run of the partition on
+  that GDS until the partition is signed off again.
+- The partitions' `wrck` pins read 55 to 98 ps of slew at SS on the `tck`
+  tree, which sign-off's clock-pin slew does not judge.
 - The cross-level skew check holds each pair to 30 ps, stricter than the two
   levels' own rule of 30 ps from each level's mean, and counts the enable
   pins of the collectors' clock gates as port registers.
