@@ -111,4 +111,16 @@ not tried again in this pass.
 Sign-off
 --------
 
-(written below once the run has ended)
+``signoff run -j 13 --record`` (``runs/fgp_array_signoff.txt``, 76 minutes)
+reads ``SIGNOFF FAIL fgp_array: 27 passed; failed: levels; open: electrical``.
+Slack passes every item: setup +3.7 ps at SS, hold +5.4 ps at FF. Clocks,
+routing, LVS and DRC pass. Electrical is open on 12 slew misses. Levels failed
+because the partition's GDS had been streamed again after its last judged
+run; the partition then passed again on that GDS
+(``runs/push_lane_pass5_signoff.txt``), and the top's run was not repeated.
+
+Own checks on this database: flat timing passes (``runs/flat_timing.txt``),
+port skew fails (``runs/port_skew_SS.txt``), scan shift, MBIST on the final
+netlists (run twice side by side by mistake, both passing with the same
+figures), utilization 84.7%, SLVT 7.9% of the array, idle power 3.9% and
+scaled IR 0.75% at the top all pass.

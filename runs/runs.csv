@@ -29,3 +29,4 @@ push_lane_pass3,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,
 fgp_array_pass3,fgp_array,final,845.856 x 220.590,24392,5029,84.9,4.0,-247.0,-3088,-3.9,0,0,hold repaired on the placement estimate; scan_out[35] shift hold met; setup -247 ps at the tile input; slew 32 pins; sign-off 26 passed
 fgp_array_pass4,fgp_array,final,845.856 x 220.590,24392,4641,84.7,4.9,11.1,0,-2.8,0,0,hold repaired on the global routes and in the ECO round on extracted wires; setup met; hold -2.8 ps at FF on 7 endpoints; slew 40 pins; clock-pin slew 63.2 ps at TT
 push_lane_rebuild,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,0,0,rebuilt from an empty build folder at 267e742; SIGNOFF PASS with the recorded figures
+fgp_array_pass5,fgp_array,final,845.856 x 220.590,24392,4650,84.7,4.9,3.7,0,5.4,0,0,patch round (clock leaves, slew with 10% margin, hold 10 ps, whole block routed again on kept guides) and trim (3 Vt swaps); setup and hold met in every mode; slew 12 pins; flat timing met

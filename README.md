@@ -15,8 +15,8 @@ pipeline. The kit is ASAP7 and the core clock is 800 MHz.
 
 The partition `push_lane` is **signed off**: its whole recorded run reads
 `SIGNOFF PASS push_lane: 28 passed` (`runs/push_lane_signoff.txt`). The top
-`fgp_array` is **not signed off**: its whole run reads `VERDICT_LINE`, and
-only electrical is open, on 12 slew misses (`runs/fgp_array_signoff.txt`). Its
+`fgp_array` is **not signed off**: its whole run reads `SIGNOFF FAIL fgp_array: 27 passed; failed: levels; open: electrical`:
+electrical is open on 12 slew misses, and levels failed because the partition's GDS was streamed again after its last judged run; the partition then signed off again on that GDS, and the top's run was not repeated (`runs/fgp_array_signoff.txt`). Its
 setup and hold are met in every mode.
 `signoff/pending` lists every check of the sign-off command that does not
 pass, with its figure, and every one of the project's own checks that is
@@ -88,7 +88,10 @@ Open (see `signoff/pending` for each figure):
   (below the first row) for 195 um; the patch's buffers stand at one end of
   each. The other ten are 321 to 344 ps.
 - Port-register skew across the levels.
-- LEVELS_OPEN
+- Sign-off `levels` at the top: failed in the recorded run for want of a
+  partition run on the re-streamed GDS; the partition has since passed on it
+  (`runs/push_lane_pass5_signoff.txt`), and the top's run must be repeated.
+  Its `power_mw` of 7.28 counts the partitions only by their Liberty.
 
 Weaknesses that we found and list:
 
