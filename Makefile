@@ -56,7 +56,7 @@ STAGE_INPUTS_eco = $(STAMPS)/route.sha flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl $(
 STAGE_INPUTS_patch = $(STAMPS)/eco.sha flow/lib/patch.tcl flow/$(BLOCK)/patch.tcl
 STAGE_INPUTS_trim = $(STAMPS)/patch.sha flow/lib/trim.tcl flow/$(BLOCK)/trim.tcl
 STAGE_INPUTS_final = $(STAMPS)/trim.sha flow/lib/final.tcl flow/lib/reports.tcl
-STAGE_INPUTS_gds = $(STAMPS)/final.sha $(if $(filter fgp_array,$(BLOCK)),build/push_lane/6_final.gds)
+STAGE_INPUTS_gds = $(STAMPS)/final.sha scripts/gds_fixed_dates.py $(if $(filter fgp_array,$(BLOCK)),build/push_lane/6_final.gds)
 STAGE_INPUTS_views = $(STAMPS)/final.sha flow/lib/views.tcl $(FLOW_COMMON)
 
 .SECONDEXPANSION:
@@ -102,7 +102,9 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/final.sha | $(BUILD_DIR)/5_5_trim.odb
 
 # GDS: the kit's cells, the partition's own GDS at the top, and the SRAMs as
 # their LEF outlines, since the kit has no GDS for fakeram7_256x32. The
-# layer file's LEF paths count from the DEF's folder.
+# layer file's LEF paths count from the DEF's folder. The stream's dates are
+# fixed, so that a stream written again from the same database is the same
+# file, and a sign-off run that judged it still matches it.
 KIT = $(FLOW_HOME)/platforms/asap7
 STREAM_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
               $(KIT)/lef/fakeram7_256x32.lef $(if $(filter fgp_array,$(BLOCK)),build/push_lane/views/push_lane.lef)
@@ -115,6 +117,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD_DIR)/6_final.odb
 	  -rd in_files="$(STREAM_GDS)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD_DIR)/klayout.lyt \
 	  -rd layer_map="" -r $(FLOW_HOME)/util/def2stream.py > $(LOG)/6_stream.log 2>&1 || (tail -20 $(LOG)/6_stream.log; rm -f $@; exit 1)
 	! grep -q "ERROR" $(LOG)/6_stream.log || (grep ERROR $(LOG)/6_stream.log | head; rm -f $@; exit 1)
+	$(PYTHON) scripts/gds_fixed_dates.py $@ || (rm -f $@; exit 1)
 
 # Abstract and timing views of the final partition, one corner a session
 views: $(BUILD_DIR)/views/$(BLOCK)_SS.lib $(BUILD_DIR)/views/$(BLOCK)_TT.lib $(BUILD_DIR)/views/$(BLOCK)_FF.lib
@@ -162,6 +165,7 @@ model-check:
 	@echo "schedule check fails on the conflicting table, as it must"
 
 unit-check:
+	$(PYTHON) tests/unit/gds_dates_test.py
 	$(PYTHON) tests/unit/push_unit_test.py
 	tests/unit/run_push_lane.sh
 

@@ -24,3 +24,14 @@ set patch_setup_margin 5
 # tenth of the way through the router's first pass, against 1,463 for a
 # whole route, and was stopped.
 set patch_route_scope all
+# LONG NETS
+# The fifth pass's sign-off left 12 pins over the 320 ps slew limit at SS:
+# two scan wires of 200 um that the router took along the die's south edge
+# on M2, and ten spine taps of 220 um to the lanes of the east column, which
+# also read up to 922 ps at the partitions' pins. Such nets get a repeater
+# every 100 um at most, kept clear of the partitions by their halo and half a
+# micron.
+set patch_slew_limit_ps 320
+set patch_repeater_um 100
+set patch_repeater_cell BUFx4_ASAP7_75t_R
+set patch_repeater_halo 1.5

@@ -1,7 +1,7 @@
 # PATCH ROUND
 # The last misses of the routed database, after the ECO round, are mended
-# here: clock leaves are upsized or buffered, slew and then setup and hold are
-# repaired on the extracted wires, and the patched nets lose their wires and
+# here: clock leaves are upsized or buffered, long nets get repeaters, slew
+# and then setup and hold are repaired on the extracted wires, and the patched nets lose their wires and
 # get new global routes. Every other net keeps its global route, the guides
 # that the detailed router follows, so its new wires lie close to the old
 # ones. The ECO round, which routed every net globally again, moved slacks by
@@ -153,9 +153,286 @@ foreach pins [dict values [clock_slew_misses]] {
   }
 }
 
+# LONG NETS
+# A net whose extracted slew at SS exceeds the slew limit less the slew
+# margin at any of its pins, a partition's pins included, and whose farthest
+# load lies more than patch_repeater_um from its driver, gets repeaters
+# (patch_repeater_cell) at most patch_repeater_um apart. The resizer cannot
+# mend such a net here: a net that it has changed carries no wire in its
+# estimate (EST-0027), so that the fifth pass's repair left a BUFx2 at one end
+# of a 200 um scan wire, and on the placement estimate it read the spine's
+# taps 40% under their extracted slew. The partition's views carry no slew
+# limit on its pins, so a partition input read up to 922 ps there unjudged.
+#
+# Loads that spread over more than patch_repeater_um are split in two along
+# their longer side, each half behind a repeater of its own at its centre, as
+# often as needed. Repeaters go on the straight line from the driver to the
+# loads' centre where it crosses no partition or macro; else on a path with
+# one horizontal leg at the row nearest the straight line's middle that
+# crosses none, such as the spine.
+proc patch_blocked {x y} {
+  global patch_keepouts patch_core
+  lassign $patch_core cx0 cy0 cx1 cy1
+  if {$x < $cx0 || $x > $cx1 || $y < $cy0 || $y > $cy1} {
+    return 1
+  }
+  foreach box $patch_keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc patch_leg_clear {x0 y0 x1 y1} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set steps [expr {max(1, int(ceil($length / 1.0)))}]
+  for {set step 0} {$step <= $steps} {incr step} {
+    set f [expr {double($step) / $steps}]
+    if {[patch_blocked [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]]} {
+      return 0
+    }
+  }
+  return 1
+}
+# The nearest free point, searched outward in steps of half a micron
+proc patch_free_point {x y} {
+  if {![patch_blocked $x $y]} {
+    return [list $x $y]
+  }
+  for {set radius 0.5} {$radius <= 100.0} {set radius [expr {$radius + 0.5}]} {
+    foreach {dx dy} [list 0 $radius 0 -$radius $radius 0 -$radius 0 $radius $radius -$radius -$radius $radius -$radius -$radius $radius] {
+      if {![patch_blocked [expr {$x + $dx}] [expr {$y + $dy}]]} {
+        return [list [expr {$x + $dx}] [expr {$y + $dy}]]
+      }
+    }
+  }
+  return {}
+}
+# Points of a path from (x0, y0) to (x1, y1), or an empty list
+proc patch_path {x0 y0 x1 y1} {
+  global patch_core
+  if {[patch_leg_clear $x0 $y0 $x1 $y1]} {
+    return [list $x0 $y0 $x1 $y1]
+  }
+  lassign $patch_core cx0 cy0 cx1 cy1
+  set middle [expr {($y0 + $y1) / 2.0}]
+  for {set offset 0.0} {$offset <= $cy1 - $cy0} {set offset [expr {$offset + 1.0}]} {
+    foreach y [list [expr {$middle + $offset}] [expr {$middle - $offset}]] {
+      if {$y < $cy0 || $y > $cy1} continue
+      if {[patch_leg_clear $x0 $y0 $x0 $y] && [patch_leg_clear $x0 $y $x1 $y] && [patch_leg_clear $x1 $y $x1 $y1]} {
+        return [list $x0 $y0 $x0 $y $x1 $y $x1 $y1]
+      }
+    }
+  }
+  return {}
+}
+proc patch_pin_xy {pin} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[get_property $pin is_port]} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $pin]]
+    set box [$bterm getBBox]
+    return [list [expr {($box xMin + $box xMax) / 2.0 / $dbu}] [expr {($box yMin + $box yMax) / 2.0 / $dbu}]]
+  }
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+proc patch_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+proc patch_insert_repeater {loads xy} {
+  global patch_repeater_cell patch_repeaters
+  incr patch_repeaters
+  set pins {}
+  foreach load $loads {
+    lappend pins [lindex $load 0]
+  }
+  # insert_buffer appends a number to the names given: the new repeater is
+  # found as the loads' new driver.
+  insert_buffer -buffer_cell $patch_repeater_cell -load_pins $pins -location $xy \
+    -buffer_name patch_repeater_ -net_name patch_repeater_net_
+  set output [get_pins -of_objects [get_nets -of_objects [lindex $pins 0]] -filter "direction == output"]
+  set repeater [get_cells -of_objects $output]
+  if {[llength $output] != 1 || [get_property $repeater ref_name] ne $patch_repeater_cell} {
+    flow_fail "patch: no repeater found before [get_full_name [lindex $pins 0]]"
+  }
+  return [list [get_pins -of_objects $repeater -filter "direction == input"] {*}$xy]
+}
+# Repeaters between a driver at driver_xy and loads, each {pin x y}: loads
+# that spread over more than patch_repeater_um are split in two, each half
+# behind a repeater at its centre, and each half gets its own chain.
+proc patch_repeat {driver_xy loads} {
+  global patch_repeater_um
+  lassign [patch_spread $loads] x0 y0 x1 y1
+  if {[llength $loads] > 1 && ($x1 - $x0) + ($y1 - $y0) > $patch_repeater_um} {
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 1 : 2}]
+    set sorted [lsort -real -index $axis $loads]
+    set half [expr {[llength $sorted] / 2}]
+    set heads {}
+    foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+      lassign [patch_spread $group] gx0 gy0 gx1 gy1
+      set centre [patch_free_point [expr {($gx0 + $gx1) / 2.0}] [expr {($gy0 + $gy1) / 2.0}]]
+      if {$centre eq ""} {
+        flow_fail "patch: no free point near the loads of [get_full_name [lindex $group 0 0]]"
+        return
+      }
+      if {[llength $group] > 1} {
+        set head [patch_insert_repeater $group $centre]
+        patch_repeat $centre $group
+        lappend heads $head
+      } else {
+        lappend heads [lindex $group 0]
+      }
+    }
+    foreach head $heads {
+      patch_chain $driver_xy [list $head]
+    }
+    return
+  }
+  patch_chain $driver_xy $loads
+}
+proc patch_spread {loads} {
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+# A chain of repeaters from the driver towards loads that lie close together
+proc patch_chain {driver_xy loads} {
+  global patch_repeater_um
+  lassign [patch_spread $loads] x0 y0 x1 y1
+  set far 0.0
+  foreach load $loads {
+    set far [expr {max($far, [patch_distance $driver_xy [lrange $load 1 2]])}]
+  }
+  if {$far <= $patch_repeater_um} {
+    return
+  }
+  # A partition's pins lie on its edge, inside the keep-out: the path runs
+  # between the free points nearest the driver and the loads' centre.
+  set centre [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+  set start [patch_free_point {*}$driver_xy]
+  set end [patch_free_point {*}$centre]
+  set path {}
+  if {$start ne "" && $end ne ""} {
+    set path [patch_path {*}$start {*}$end]
+  }
+  if {$path eq ""} {
+    flow_fail "patch: no free path to [get_full_name [lindex $loads 0 0]]"
+    return
+  }
+  set length 0.0
+  set legs {}
+  for {set i 0} {$i + 3 < [llength $path]} {incr i 2} {
+    set leg [lrange $path $i [expr {$i + 3}]]
+    lappend legs $leg
+    set length [expr {$length + abs([lindex $leg 2] - [lindex $leg 0]) + abs([lindex $leg 3] - [lindex $leg 1])}]
+  }
+  # The loads lie up to far - |driver, centre| beyond the centre.
+  set total [expr {$length + max(0.0, $far - [patch_distance $driver_xy $centre])}]
+  set count [expr {max(1, int(ceil($total / $patch_repeater_um)) - 1)}]
+  # Points at equal steps along the path, the far one first
+  set points {}
+  for {set k $count} {$k >= 1} {incr k -1} {
+    set at [expr {$length * $k / ($count + 1)}]
+    foreach leg $legs {
+      lassign $leg xa ya xb yb
+      set leg_length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+      if {$at <= $leg_length || $leg eq [lindex $legs end]} {
+        set f [expr {$leg_length > 0 ? min(1.0, $at / $leg_length) : 0.0}]
+        lappend points [patch_free_point [expr {$xa + $f * ($xb - $xa)}] [expr {$ya + $f * ($yb - $ya)}]]
+        break
+      }
+      set at [expr {$at - $leg_length}]
+    }
+  }
+  foreach point $points {
+    set loads [list [patch_insert_repeater $loads $point]]
+  }
+}
+
+set patch_repeaters 0
+if {$patch_repeater_um > 0} {
+  set dbu [$db_block getDbUnitsPerMicron]
+  set core [$db_block getCoreArea]
+  set patch_core [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+                       [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+  set patch_keepouts {}
+  foreach inst [$db_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend patch_keepouts [list [expr {[$box xMin] / double($dbu) - $patch_repeater_halo}] [expr {[$box yMin] / double($dbu) - $patch_repeater_halo}] \
+                                 [expr {[$box xMax] / double($dbu) + $patch_repeater_halo}] [expr {[$box yMax] / double($dbu) + $patch_repeater_halo}]]
+  }
+  set target [expr {$patch_slew_limit_ps * (1.0 - $patch_slew_margin / 100.0)}]
+  set_max_transition $target [current_design]
+  report_check_types -max_slew -violators > $reports/patch_long_nets_slew.txt
+  set long_nets {}
+  foreach line [split [exec cat $reports/patch_long_nets_slew.txt] \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+([\d.]+)\s+-[\d.]+\s+\(VIOLATED\)} $line -> name slew]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set pin [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      flow_fail "patch: slew pin $name has no net"
+      continue
+    }
+    if {![dict exists $long_nets $net] || [dict get $long_nets $net] < $slew} {
+      dict set long_nets $net $slew
+    }
+  }
+  set channel [open $reports/patch_long_nets.txt w]
+  puts $channel "# net, worst extracted slew at SS (ps), driver to farthest load (um), repeaters"
+  dict for {net slew} $long_nets {
+    set net_name [get_full_name $net]
+    set drivers [concat [get_pins -quiet -of_objects $net -filter "direction == output"] [get_ports -quiet -of_objects $net -filter "direction == input"]]
+    set sinks [get_pins -quiet -of_objects $net -filter "direction == input"]
+    set out_ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $drivers] != 1 || [llength $out_ports] > 0 || [llength $sinks] == 0} {
+      puts $channel [format "%s %.0f - skipped: %d drivers, %d output ports" $net_name $slew [llength $drivers] [llength $out_ports]]
+      continue
+    }
+    set clock_sinks 0
+    foreach sink $sinks {
+      if {[get_property $sink is_register_clock] || [llength [get_property $sink clocks]] > 0} {
+        incr clock_sinks
+      }
+    }
+    if {$clock_sinks} {
+      puts $channel [format "%s %.0f - skipped: %d clock pins" $net_name $slew $clock_sinks]
+      continue
+    }
+    set driver_xy [patch_pin_xy $drivers]
+    set loads {}
+    set far 0.0
+    foreach sink $sinks {
+      set xy [patch_pin_xy $sink]
+      lappend loads [list $sink {*}$xy]
+      set far [expr {max($far, [patch_distance $driver_xy $xy])}]
+    }
+    set repeaters_before $patch_repeaters
+    if {$far > $patch_repeater_um} {
+      patch_repeat $driver_xy $loads
+    }
+    puts $channel [format "%s %.0f %.0f %d" $net_name $slew $far [expr {$patch_repeaters - $repeaters_before}]]
+  }
+  close $channel
+  # The repairs below judge the partitions' pins against the kit's limit too.
+  set_max_transition $patch_slew_limit_ps [current_design]
+  puts "patch: [dict size $long_nets] nets over [format %.0f $target] ps, $patch_repeaters repeaters"
+}
+flow_verdict "patch long nets"
+
 # SLEW AND HOLD
 # Slew and capacitance are repaired with a margin on the extracted wires, then
-# setup and hold, each with a margin for the routing below.
+# setup and hold, each with a margin for the routing below. A net that either
+# repair changes carries no wire in its estimate, so the margins cover that
+# too.
 repair_design -slew_margin $patch_slew_margin -cap_margin $patch_slew_margin
 repair_timing -setup -hold -setup_margin $patch_setup_margin -hold_margin $patch_hold_margin -skip_last_gasp
 # A resized cell keeps its lock, and a larger one then overlaps its

@@ -146,11 +146,16 @@ make scan-shift mbist-netlist flat-timing port-skew physical-check
 python3 -m model.gen_cases      # regenerates tests/cases/
 ```
 
-Stages are synth, floorplan, place, cts, route, eco, patch, final and views.
-The eco stage repairs the routed block on its extracted wires and routes it
-again; the patch stage mends the last misses on the routed block and routes
-only the nets that it changed. Each stage keeps a hash of its inputs in
-`build/BLOCK/stamps/` and runs again only when that hash changes.
+Stages are synth, floorplan, place, cts, route, eco, patch, trim, final and
+views. The eco stage repairs the routed block on its extracted wires and
+routes it again. The patch stage mends the last misses on the routed block:
+clock leaves, long nets (repeaters at most 100 um apart at the top), slew,
+setup and hold; it gives the changed nets new global routes and routes every
+net again in detail on its guides. The trim stage mends hold misses left
+after that by threshold-voltage swaps, with no new wire. Each stage keeps a
+hash of its inputs in `build/BLOCK/stamps/` and runs again only when that
+hash changes. The GDS is written with fixed dates, so that a stream written
+again from the same database is the same file.
 
 ## Layout of the repository
 
