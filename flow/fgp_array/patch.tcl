@@ -35,3 +35,4 @@ set patch_slew_limit_ps 320
 set patch_repeater_um 100
 set patch_repeater_cell BUFx4_ASAP7_75t_R
 set patch_repeater_halo 1.5
+set patch_detour_ratio 1.25

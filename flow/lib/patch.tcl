@@ -169,7 +169,10 @@ foreach pins [dict values [clock_slew_misses]] {
 # often as needed. Repeaters go on the straight line from the driver to the
 # loads' centre where it crosses no partition or macro; else on a path with
 # one horizontal leg at the row nearest the straight line's middle that
-# crosses none, such as the spine.
+# crosses none, such as the spine. Where that path is more than
+# patch_detour_ratio times the straight distance, the loads get no repeater:
+# a first run took two 200 um scan wires of the top through the spine (400
+# um, three repeaters) and missed setup from scan_in[35] by 196 ps.
 proc patch_blocked {x y} {
   global patch_keepouts patch_core
   lassign $patch_core cx0 cy0 cx1 cy1
@@ -302,7 +305,7 @@ proc patch_spread {loads} {
 }
 # A chain of repeaters from the driver towards loads that lie close together
 proc patch_chain {driver_xy loads} {
-  global patch_repeater_um
+  global patch_repeater_um patch_detour_ratio
   lassign [patch_spread $loads] x0 y0 x1 y1
   set far 0.0
   foreach load $loads {
@@ -331,6 +334,13 @@ proc patch_chain {driver_xy loads} {
     lappend legs $leg
     set length [expr {$length + abs([lindex $leg 2] - [lindex $leg 0]) + abs([lindex $leg 3] - [lindex $leg 1])}]
   }
+  # A path much longer than the straight one costs more delay in its
+  # repeaters than the wire does: such loads are left as they are, and listed.
+  set direct [patch_distance $start $end]
+  if {$length > $patch_detour_ratio * $direct} {
+    lappend ::patch_detours [format "%s (path %.0f um, straight %.0f um)" [get_full_name [lindex $loads 0 0]] $length $direct]
+    return
+  }
   # The loads lie up to far - |driver, centre| beyond the centre.
   set total [expr {$length + max(0.0, $far - [patch_distance $driver_xy $centre])}]
   set count [expr {max(1, int(ceil($total / $patch_repeater_um)) - 1)}]
@@ -355,6 +365,7 @@ proc patch_chain {driver_xy loads} {
 }
 
 set patch_repeaters 0
+set patch_detours {}
 if {$patch_repeater_um > 0} {
   set dbu [$db_block getDbUnitsPerMicron]
   set core [$db_block getCoreArea]
@@ -416,15 +427,23 @@ if {$patch_repeater_um > 0} {
       set far [expr {max($far, [patch_distance $driver_xy $xy])}]
     }
     set repeaters_before $patch_repeaters
+    set detours_before [llength $patch_detours]
     if {$far > $patch_repeater_um} {
       patch_repeat $driver_xy $loads
     }
-    puts $channel [format "%s %.0f %.0f %d" $net_name $slew $far [expr {$patch_repeaters - $repeaters_before}]]
+    puts -nonewline $channel [format "%s %.0f %.0f %d" $net_name $slew $far [expr {$patch_repeaters - $repeaters_before}]]
+    foreach detour [lrange $patch_detours $detours_before end] {
+      puts -nonewline $channel " - left: $detour"
+    }
+    puts $channel ""
   }
   close $channel
   # The repairs below judge the partitions' pins against the kit's limit too.
   set_max_transition $patch_slew_limit_ps [current_design]
   puts "patch: [dict size $long_nets] nets over [format %.0f $target] ps, $patch_repeaters repeaters"
+  foreach detour $patch_detours {
+    puts "patch: no repeaters to $detour"
+  }
 }
 flow_verdict "patch long nets"
 

@@ -10,7 +10,7 @@ before them were not run again: their stamps and databases are those of the
 fourth pass. The partition passes both stages through, and its views came out
 byte for byte equal; its sign-off again reads SIGNOFF PASS with all 18
 recorded figures equal (``runs/push_lane_patch_signoff.txt``). The sign-off
-record of this pass is ``runs/fgp_array_signoff.txt``.
+record of this pass is ``runs/fgp_array_fifth_signoff.txt``.
 
 Patch
 -----
@@ -111,7 +111,7 @@ not tried again in this pass.
 Sign-off
 --------
 
-``signoff run -j 13 --record`` (``runs/fgp_array_signoff.txt``, 76 minutes)
+``signoff run -j 13 --record`` (``runs/fgp_array_fifth_signoff.txt``, 76 minutes)
 reads ``SIGNOFF FAIL fgp_array: 27 passed; failed: levels; open: electrical``.
 Slack passes every item: setup +3.7 ps at SS, hold +5.4 ps at FF. Clocks,
 routing, LVS and DRC pass. Electrical is open on 12 slew misses. Levels failed
