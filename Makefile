@@ -127,6 +127,11 @@ $(BUILD_DIR)/views/$(BLOCK).lef: $(BUILD_DIR)/views/$(BLOCK)_SS.lib
 $(BUILD_DIR)/views/$(BLOCK)_%.lib: $(STAMPS)/views.sha | $(BUILD_DIR)/6_final.odb
 	VIEW_CORNER=$* $(OPENROAD) flow/lib/views.tcl > $(LOG)/views_$*.log 2>&1 || (tail -30 $(LOG)/views_$*.log; exit 1)
 
+# Layout picture of the top's final GDS for runs/ (scripts/layout_picture.py)
+.PHONY: picture
+picture:
+	$(PYTHON_EXE) scripts/layout_picture.py build/fgp_array/6_final.gds runs/fgp_array_final.png 1800 480
+
 # Floorplan and scan targets, on the placed database
 check-floorplan: | $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG)/check_floorplan.log | grep -E "^(PASS|FAIL|OPEN)|floorplan:"; test $${PIPESTATUS[0]} -eq 0

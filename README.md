@@ -42,18 +42,18 @@ The project's own checks ran on those two databases.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/push_lane_signoff.txt` |
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% (194.4 x 97.2 um) | `make utilization-check` |
-| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups) | placement stage, `make scan-shift` |
-| Top setup, every mode | met | met at every corner in every mode, worst +3.7 ps at SS | sign-off `slack` |
-| Top hold, every mode | met | met in every mode, worst +5.4 ps at FF | sign-off `slack` |
-| Top slew | 320 ps | 12 pins over at SS (2 at TT and FF), worst 567 ps on the two scan paths along the die's south edge | sign-off `electrical` (open) |
+| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the sixth pass's netlists | placement stage, `make scan-shift` |
+| Top setup, every mode | met | met at every corner in every mode (sign-off `slack` passes; flow final +13.4 ps at SS) | sign-off `slack` |
+| Top hold, every mode | met | met in every mode (sign-off `slack` passes; flow final +3.1 ps at FF) | sign-off `slack` |
+| Top slew | 320 ps | 2 pins over in every mode and corner, 577 and 501 ps at SS, on the two scan wires along the die's south edge (12 pins in the fifth pass) | sign-off `electrical` (open) |
 | Top clock-pin slew at TT | 60 ps | met on every register clock pin | sign-off `clocks` |
 | Top DRC, LVS, routing, grid, crossings, levels | clean | pass | sign-off |
 | SLVT share | at most 35% of cells | 8.1% (partition), 4.9% (top), 7.9% (array) | `make slvt-check` |
 | Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.9%, reported and not judged | `make idle-power-check` |
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
-| Flat timing across the levels | met | met in every mode: setup +3.7 ps (SS), hold +4.3 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
-| Port-register skew across the levels | 30 ps a pair | 6,712 of 11,442 pairs beyond, worst -208.0 ps | `make port-skew` (open), `runs/port_skew_SS.txt` |
+| Flat timing across the levels | met | met in every mode: setup +9.0 ps (capture, SS), hold +1.9 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
+| Port-register skew across the levels | 30 ps a pair | 6,712 of 11,442 pairs beyond, worst -208.0 ps, on the fifth pass; not run again on the sixth, whose clock trees carry the same patch | `make port-skew` (open), `runs/port_skew_SS_fifth.txt` |
 | Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels; not run on netlists | `make reset-xcheck` |
 
 ## What is closed and what is open
@@ -104,9 +104,13 @@ Weaknesses that we found and list:
   top's own registers. The flat script gets that by filtering the list of
   register latencies in the sign-off command's SDC helpers after the SDC
   sources them; a change of those helpers could undo it unseen.
-- The partition's GDS is streamed again, with a new date in it, whenever its
-  final stage runs; the top's sign-off then finds no run of the partition on
-  that GDS until the partition is signed off again.
+- The partitions' views carry no slew limit on their pins, so sign-off does
+  not judge the slew that the top drives into them. The patch stage holds
+  them to 320 ps where it adds repeaters; on the final top, 5 partition pins
+  read 321 to 380 ps at SS (probe session, `runs/fgp_array_final.rst`).
+- The patch stage's resizer gives a net that it has changed no wire
+  (EST-0027), so its slew, setup and hold repairs judge new and changed nets
+  without wires, and the margins cover the difference.
 - The partitions' `wrck` pins read 55 to 98 ps of slew at SS on the `tck`
   tree, which sign-off's clock-pin slew does not judge.
 - The cross-level skew check holds each pair to 30 ps, stricter than the two
