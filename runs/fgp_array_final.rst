@@ -95,3 +95,22 @@ Layout picture
 ``runs/fgp_array_final.png`` comes from ``make picture``
 (``scripts/layout_picture.py``, KLayout) on the final GDS, with the top grid
 (V7 to M9) hidden.
+
+Sign-off
+--------
+
+``signoff run -j 11 --record`` (``runs/fgp_array_signoff.txt``, 95 minutes)
+reads ``SIGNOFF OPEN fgp_array (not signed off): 28 passed; open:
+electrical``. Slack passes every item (setup +13.5 ps, hold +1.9 ps, the
+recorded figures); levels passes on the partition's fixed-date GDS; clocks,
+routing, LVS and DRC pass. Electrical is open on 2 pins in every mode and
+corner: ``wire6823/A`` at 577.4 ps and ``wire12585/A`` at 500.5 ps at SS.
+The recorded ``power_mw`` is 275.46 (7.28 in the fifth pass, whose run
+counted the partitions only by their Liberty).
+
+Own checks on this pass's databases: flat timing passes (setup +9.0 ps in
+capture at SS, hold +1.9 ps at FF, ``runs/flat_timing.txt``); scan shift
+passes on all 36 chains; MBIST on the final netlists passes in 5,920 cycles
+and flags the planted stuck bit; utilization 84.7%, SLVT share 7.9% of the
+array's cells, idle power 3.9% of push, static IR 1.444% on VDD with the
+partition's at 1.25 times the load. Port skew was not run again.

@@ -13,11 +13,12 @@ pipeline. The kit is ASAP7 and the core clock is 800 MHz.
 
 ![fgp_array after routing](runs/fgp_array_final.png)
 
-The partition `push_lane` is **signed off**: its whole recorded run reads
-`SIGNOFF PASS push_lane: 28 passed` (`runs/push_lane_signoff.txt`). The top
-`fgp_array` is **not signed off**: its whole run reads `SIGNOFF FAIL fgp_array: 27 passed; failed: levels; open: electrical`:
-electrical is open on 12 slew misses, and levels failed because the partition's GDS was streamed again after its last judged run; the partition then signed off again on that GDS, and the top's run was not repeated (`runs/fgp_array_signoff.txt`). Its
-setup and hold are met in every mode.
+The partition `push_lane` is **signed off**: its last recorded run, on its
+GDS streamed with fixed dates, reads `SIGNOFF PASS push_lane: 28 passed`
+(`runs/push_lane_pass6_signoff.txt`). The top `fgp_array` is **not signed
+off**: its whole run reads `SIGNOFF OPEN fgp_array (not signed off): 28 passed; open: electrical` (`runs/fgp_array_signoff.txt`).
+Electrical is open on 2 slew misses, the two long scan wires along the die's
+south edge; setup and hold are met in every mode.
 `signoff/pending` lists every check of the sign-off command that does not
 pass, with its figure, and every one of the project's own checks that is
 unmet. The RTL is frozen at commit 81e768a; a later change under `rtl/`
@@ -72,7 +73,15 @@ Closed:
   buffers clock leaves, repairs slew, setup and hold on the extracted wires
   and routes the block again on its kept guides; the trim stage then mends
   the last two hold misses by threshold-voltage swaps with no new wire
-  (`runs/fgp_array_final.rst`). Top slew misses fell from 40 to 12.
+  (`runs/fgp_array_fifth_final.rst`). Top slew misses fell from 40 to 12.
+- Ten of those twelve slew misses, spine taps of about 220 um: the patch
+  stage now puts repeaters at most 100 um apart on every net whose extracted
+  slew is over 288 ps at any pin, partition pins included (441 repeaters on
+  206 nets), since the resizer sees no wire on a net that it has changed
+  (`runs/fgp_array_final.rst`). The partitions' input pins, which their views
+  do not limit, fell from up to 1,135 ps to 380 ps.
+- The GDS of both levels is written with fixed dates, so that streaming a
+  partition again no longer voids its sign-off run for the top's `levels`.
 - Flat timing across the levels, in every mode and corner. The flat run now
   counts the top's port budgets from the mean clock arrival at the top's own
   registers, as the top's sign-off does.
@@ -82,16 +91,16 @@ Closed:
 
 Open (see `signoff/pending` for each figure):
 
-- Top slew: 12 pins over the limit at SS, 2 at TT and FF. The worst two,
-  567 and 520 ps, are the two scan paths between x = 29 and 227 um on the
-  die's south edge, which the global router takes along that edge on M2
-  (below the first row) for 195 um; the patch's buffers stand at one end of
-  each. The other ten are 321 to 344 ps.
-- Port-register skew across the levels.
-- Sign-off `levels` at the top: failed in the recorded run for want of a
-  partition run on the re-streamed GDS; the partition has since passed on it
-  (`runs/push_lane_pass5_signoff.txt`), and the top's run must be repeated.
-  Its `power_mw` of 7.28 counts the partitions only by their Liberty.
+- Top slew: 2 pins over the limit in every mode and corner, `wire6823/A` at
+  577 ps and `wire12585/A` at 501 ps at SS. They are the two scan wires of
+  about 200 um between the west block and the first channel of the south
+  row, which run along the die's south edge on M2 below the partitions. The
+  patch stage gives them no repeaters, since their only path with rows runs
+  through the spine at 1.7 times their length, and a trial that took it
+  missed shift setup by 196 ps. Next step: keep M2 and M4 out of that strip
+  and route the two nets again, so that they take M6.
+- Port-register skew across the levels (own check, not run again on the
+  sixth pass).
 
 Weaknesses that we found and list:
 
