@@ -36,3 +36,10 @@ set patch_repeater_um 100
 set patch_repeater_cell BUFx4_ASAP7_75t_R
 set patch_repeater_halo 1.5
 set patch_detour_ratio 1.25
+# EDGE STRIPS
+# The sixth pass's sign-off left 2 pins over the 320 ps slew limit at SS:
+# two of the scan wires of 200 um from the first channel of the south row to
+# the west block, which the router took along the die's south edge on M2,
+# below the partitions. M6 has about a quarter of M2's resistance per micron
+# in the kit's wire model.
+set patch_strip_layer M6

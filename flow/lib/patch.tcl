@@ -518,6 +518,94 @@ foreach net [$db_block getNets] {
 puts "patch: wires of $destroyed nets destroyed"
 global_connect
 global_route -end_incremental -allow_congestion
+
+# EDGE STRIPS
+# Between a row of partitions and the die edge that it faces runs a strip
+# without rows, 1.5 um deep at the top, where no repeater can stand. The
+# sixth pass's global route took two 200 um scan wires along the south strip
+# on M2, and sign-off read 577 and 501 ps at SS on them against the 320 ps
+# limit. In its incremental mode the global router keeps the capacities of
+# the database's gcell grid: a trial on the ECO round's database with routing
+# obstructions on M2 and M4 in the strip routed such nets along it on M2
+# again. So the guides are moved instead: a guide on a horizontal layer below
+# patch_strip_layer that runs more than patch_repeater_um along a strip moves
+# to patch_strip_layer, and each of its end gcells gets a via guide for every
+# layer from M2 up to it, so that the detailed router can climb there from
+# whatever layer meets the run. A level without patch_strip_layer keeps its
+# guides.
+proc patch_edge_strips {} {
+  global db_block
+  set die [$db_block getDieArea]
+  set strips {}
+  foreach inst [$db_block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    if {[$box yMin] > [$die yMin] && [$box yMin] - [$die yMin] < [[$inst getMaster] getHeight] / 10} {
+      lappend strips [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]]
+    }
+    if {[$box yMax] < [$die yMax] && [$die yMax] - [$box yMax] < [[$inst getMaster] getHeight] / 10} {
+      lappend strips [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    }
+  }
+  return $strips
+}
+if {[info exists patch_strip_layer]} {
+  set tech [[ord::get_db] getTech]
+  set top_layer [$tech findLayer $patch_strip_layer]
+  if {$top_layer eq "NULL" || [$top_layer getDirection] ne "HORIZONTAL"} {
+    flow_fail "patch_strip_layer $patch_strip_layer is not a horizontal routing layer"
+    flow_verdict patch
+  }
+  set stack {}
+  for {set level [[$tech findLayer M2] getRoutingLevel]} {$level <= [$top_layer getRoutingLevel]} {incr level} {
+    lappend stack [$tech findRoutingLayer $level]
+  }
+  set strips [patch_edge_strips]
+  set um [$db_block getDefUnits]
+  set min_run [expr {round($patch_repeater_um * $um)}]
+  set channel [open $reports/patch_strip_runs.txt w]
+  puts $channel "# Global route guides moved to $patch_strip_layer along the edge strips"
+  foreach strip $strips {
+    puts $channel "# strip [join [lmap v $strip {format %.3f [expr {double($v) / $um}]}]] um"
+  }
+  puts $channel "# net layer x0 y0 x1 y1 (um)"
+  set moved 0
+  foreach net [$db_block getNets] {
+    if {[$net isSpecial]} continue
+    foreach guide [$net getGuides] {
+      set layer [$guide getLayer]
+      if {$layer ne [$guide getViaLayer] || [$layer getDirection] ne "HORIZONTAL"} continue
+      if {[$layer getRoutingLevel] >= [$top_layer getRoutingLevel]} continue
+      set box [$guide getBox]
+      if {[$box xMax] - [$box xMin] <= $min_run} continue
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set inside 0
+      foreach strip $strips {
+        lassign $strip x0 y0 x1 y1
+        if {$y > $y0 && $y < $y1 && [$box xMin] < $x1 && [$box xMax] > $x0} {
+          set inside 1
+        }
+      }
+      if {!$inside} continue
+      set x0 [$box xMin]
+      set y0 [$box yMin]
+      set x1 [$box xMax]
+      set y1 [$box yMax]
+      set gcell [expr {$y1 - $y0}]
+      odb::dbGuide_destroy $guide
+      odb::dbGuide_create $net $top_layer $top_layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      foreach end [list $x0 [expr {$x1 - $gcell}]] {
+        foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+          odb::dbGuide_create $net $lower $upper [odb::new_Rect $end $y0 [expr {$end + $gcell}] $y1] 0
+        }
+      }
+      puts $channel [format "%s %s %.3f %.3f %.3f %.3f" [$net getName] [$layer getName] [expr {double($x0) / $um}] [expr {double($y0) / $um}] [expr {double($x1) / $um}] [expr {double($y1) / $um}]]
+      incr moved
+    }
+  }
+  close $channel
+  puts "patch: $moved guides along the edge strips moved to $patch_strip_layer"
+}
 # Guides are written for every net, and the detailed router's track
 # assignment takes up every net that has them, over any wires it keeps: a
 # first trial put 296,000 markers on the top by a tenth of its first pass.
