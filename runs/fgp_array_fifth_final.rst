@@ -119,8 +119,8 @@ because the partition's GDS had been streamed again after its last judged
 run; the partition then passed again on that GDS
 (``runs/push_lane_pass5_signoff.txt``), and the top's run was not repeated.
 
-Own checks on this database: flat timing passes (``runs/flat_timing.txt``),
-port skew fails (``runs/port_skew_SS.txt``), scan shift, MBIST on the final
+Own checks on this database: flat timing passes (``runs/flat_timing_fifth.txt``),
+port skew fails (``runs/port_skew_SS_fifth.txt``), scan shift, MBIST on the final
 netlists (run twice side by side by mistake, both passing with the same
 figures), utilization 84.7%, SLVT 7.9% of the array, idle power 3.9% and
 scaled IR 0.75% at the top all pass.

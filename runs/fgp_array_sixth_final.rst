@@ -10,7 +10,7 @@ database is the same file. The partition passes the patch and trim stages
 through: its databases and views came out byte for byte equal, and its GDS,
 streamed with fixed dates, signed off again with ``runs/signoff.csv``
 unchanged (``runs/push_lane_pass6_signoff.txt``, SIGNOFF PASS, 28 passed).
-The sign-off record of the top is ``runs/fgp_array_signoff.txt``.
+The sign-off record of the top is ``runs/fgp_array_sixth_signoff.txt``.
 
 Why the fifth pass left 12 slew misses
 --------------------------------------
@@ -92,14 +92,15 @@ was not tried in this pass.
 Layout picture
 --------------
 
-``runs/fgp_array_final.png`` comes from ``make picture``
-(``scripts/layout_picture.py``, KLayout) on the final GDS, with the top grid
-(V7 to M9) hidden.
+``make picture`` (``scripts/layout_picture.py``, KLayout) drew this pass's
+final GDS, with the top grid (V7 to M9) hidden, into
+``runs/fgp_array_final.png``; the seventh pass's picture
+(``runs/fgp_array_final.rst``) has since replaced it.
 
 Sign-off
 --------
 
-``signoff run -j 11 --record`` (``runs/fgp_array_signoff.txt``, 95 minutes)
+``signoff run -j 11 --record`` (``runs/fgp_array_sixth_signoff.txt``, 95 minutes)
 reads ``SIGNOFF OPEN fgp_array (not signed off): 28 passed; open:
 electrical``. Slack passes every item (setup +13.5 ps, hold +1.9 ps, the
 recorded figures); levels passes on the partition's fixed-date GDS; clocks,
@@ -109,7 +110,7 @@ The recorded ``power_mw`` is 275.46 (7.28 in the fifth pass, whose run
 counted the partitions only by their Liberty).
 
 Own checks on this pass's databases: flat timing passes (setup +9.0 ps in
-capture at SS, hold +1.9 ps at FF, ``runs/flat_timing.txt``); scan shift
+capture at SS, hold +1.9 ps at FF, ``runs/flat_timing_sixth.txt``); scan shift
 passes on all 36 chains; MBIST on the final netlists passes in 5,920 cycles
 and flags the planted stuck bit; utilization 84.7%, SLVT share 7.9% of the
 array's cells, idle power 3.9% of push, static IR 1.444% on VDD with the

@@ -15,13 +15,12 @@ pipeline. The kit is ASAP7 and the core clock is 800 MHz.
 
 The partition `push_lane` is **signed off**: its last recorded run, on its
 GDS streamed with fixed dates, reads `SIGNOFF PASS push_lane: 28 passed`
-(`runs/push_lane_pass6_signoff.txt`). The top `fgp_array` is **not signed
-off**: its whole run reads `SIGNOFF OPEN fgp_array (not signed off): 28 passed; open: electrical` (`runs/fgp_array_signoff.txt`).
-Electrical is open on 2 slew misses, the two long scan wires along the die's
-south edge; setup and hold are met in every mode.
-`signoff/pending` lists every check of the sign-off command that does not
-pass, with its figure, and every one of the project's own checks that is
-unmet. The RTL is frozen at commit 81e768a; a later change under `rtl/`
+(`runs/push_lane_pass6_signoff.txt`). The top `fgp_array` is **signed off**:
+its whole run on the seventh pass reads `SIGNOFF PASS fgp_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`
+(`runs/fgp_array_signoff.txt`). `signoff/pending` lists every check of the
+sign-off command that does not pass, with its figure, and every one of the
+project's own checks that is unmet: one remains, the port-register skew
+across the levels. The RTL is frozen at commit 81e768a; a later change under `rtl/`
 names the report, review finding or failing test that calls for it.
 
 ## Targets and results
@@ -29,7 +28,8 @@ names the report, review finding or failing test that calls for it.
 Each figure names the run or check that made it. Partition figures come from
 the recorded sign-off run (`runs/push_lane_signoff.txt`, `runs/signoff.csv`)
 on the database of `runs/push_lane_final.rst`; top figures from
-`runs/fgp_array_signoff.txt` on the database of `runs/fgp_array_final.rst`.
+`runs/fgp_array_signoff.txt` on the database of `runs/fgp_array_final.rst`
+(seventh pass).
 The project's own checks ran on those two databases.
 
 | Target | Limit | Measured | Run |
@@ -43,18 +43,19 @@ The project's own checks ran on those two databases.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/push_lane_signoff.txt` |
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% (194.4 x 97.2 um) | `make utilization-check` |
-| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the sixth pass's netlists | placement stage, `make scan-shift` |
-| Top setup, every mode | met | met at every corner in every mode (sign-off `slack` passes; flow final +13.4 ps at SS) | sign-off `slack` |
-| Top hold, every mode | met | met in every mode (sign-off `slack` passes; flow final +3.1 ps at FF) | sign-off `slack` |
-| Top slew | 320 ps | 2 pins over in every mode and corner, 577 and 501 ps at SS, on the two scan wires along the die's south edge (12 pins in the fifth pass) | sign-off `electrical` (open) |
+| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the seventh pass's netlists | placement stage, `make scan-shift` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/fgp_array_signoff.txt` |
+| Top setup, every mode | met | met at every corner in every mode (sign-off `slack`: setup +11.1 ps; flow final +10.3 ps at SS) | sign-off `slack` |
+| Top hold, every mode | met | met in every mode (sign-off `slack`: hold +2.2 ps; flow final +3.3 ps at FF) | sign-off `slack` |
+| Top slew | 320 ps | met on every pin in every mode and corner (2 pins over in the sixth pass, 12 in the fifth) | sign-off `electrical` |
 | Top clock-pin slew at TT | 60 ps | met on every register clock pin | sign-off `clocks` |
 | Top DRC, LVS, routing, grid, crossings, levels | clean | pass | sign-off |
 | SLVT share | at most 35% of cells | 8.1% (partition), 4.9% (top), 7.9% (array) | `make slvt-check` |
-| Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.9%, reported and not judged | `make idle-power-check` |
+| Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.7%, reported and not judged | `make idle-power-check` |
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
-| Flat timing across the levels | met | met in every mode: setup +9.0 ps (capture, SS), hold +1.9 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
-| Port-register skew across the levels | 30 ps a pair | 6,712 of 11,442 pairs beyond, worst -208.0 ps, on the fifth pass; not run again on the sixth, whose clock trees carry the same patch | `make port-skew` (open), `runs/port_skew_SS_fifth.txt` |
+| Flat timing across the levels | met | met in every mode: setup +7.0 ps (capture, SS), hold +2.2 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
+| Port-register skew across the levels | 30 ps a pair | 8,362 of 13,329 pairs beyond at SS, worst -228.1 ps (fifth pass: 6,712 of 11,442, worst -208.0 ps); FF not run, since the target stops at the first corner that fails | `make port-skew` (open), `runs/port_skew_SS.txt` |
 | Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels; not run on netlists | `make reset-xcheck` |
 
 ## What is closed and what is open
@@ -80,6 +81,14 @@ Closed:
   206 nets), since the resizer sees no wire on a net that it has changed
   (`runs/fgp_array_final.rst`). The partitions' input pins, which their views
   do not limit, fell from up to 1,135 ps to 380 ps.
+- The last two, the scan wires of about 200 um from the first channel of
+  the south row to the west block, which the global router took along the
+  strip between the partitions and the die's south edge on M2 (577 and
+  501 ps at SS). In its incremental mode the global router does not see
+  routing obstructions made in the patch stage, so the stage now moves the
+  guides of any run over 100 um along such a strip from M2 or M4 to M6, with
+  via guides at its ends; the three runs routed on M6 with no violation
+  (`runs/fgp_array_final.rst`).
 - The GDS of both levels is written with fixed dates, so that streaming a
   partition again no longer voids its sign-off run for the top's `levels`.
 - Flat timing across the levels, in every mode and corner. The flat run now
@@ -91,16 +100,13 @@ Closed:
 
 Open (see `signoff/pending` for each figure):
 
-- Top slew: 2 pins over the limit in every mode and corner, `wire6823/A` at
-  577 ps and `wire12585/A` at 501 ps at SS. They are the two scan wires of
-  about 200 um between the west block and the first channel of the south
-  row, which run along the die's south edge on M2 below the partitions. The
-  patch stage gives them no repeaters, since their only path with rows runs
-  through the spine at 1.7 times their length, and a trial that took it
-  missed shift setup by 196 ps. Next step: keep M2 and M4 out of that strip
-  and route the two nets again, so that they take M6.
-- Port-register skew across the levels (own check, not run again on the
-  sixth pass).
+- Port-register skew across the levels (own check): 8,362 of 13,329 pairs
+  beyond 30 ps at SS on the seventh pass, worst -228.1 ps, between the
+  partitions' `out_valid` registers and the collectors' clock gates. Closing
+  it means building the top's clock tree again against the partitions'
+  insertion delays, and routing the top again from that stage. The pair
+  count grew from 11,442 in the fifth pass, all of it in the `tck` pairs of
+  six partitions; the cause has not been traced.
 
 Weaknesses that we found and list:
 
@@ -115,8 +121,13 @@ Weaknesses that we found and list:
   sources them; a change of those helpers could undo it unseen.
 - The partitions' views carry no slew limit on their pins, so sign-off does
   not judge the slew that the top drives into them. The patch stage holds
-  them to 320 ps where it adds repeaters; on the final top, 5 partition pins
-  read 321 to 380 ps at SS (probe session, `runs/fgp_array_final.rst`).
+  them to 320 ps where it adds repeaters; on the seventh pass's final top,
+  5 partition pins read 368 to 380 ps at SS, worst
+  `u_lane_7/tile_write_data[48]` at 379.5 ps (probe session with a 320 ps
+  limit set on every pin, `runs/fgp_array_final.rst`).
+- The patch stage moves global route guides along the edge strips after the
+  global router has counted its congestion, so only the detailed router
+  judges the room there; it routed the three moved runs with 0 violations.
 - The patch stage's resizer gives a net that it has changed no wire
   (EST-0027), so its slew, setup and hold repairs judge new and changed nets
   without wires, and the margins cover the difference.
@@ -163,8 +174,10 @@ Stages are synth, floorplan, place, cts, route, eco, patch, trim, final and
 views. The eco stage repairs the routed block on its extracted wires and
 routes it again. The patch stage mends the last misses on the routed block:
 clock leaves, long nets (repeaters at most 100 um apart at the top), slew,
-setup and hold; it gives the changed nets new global routes and routes every
-net again in detail on its guides. The trim stage mends hold misses left
+setup and hold; it gives the changed nets new global routes, moves the
+guides of runs over 100 um along the strips between the partitions and the
+die's edge to M6 at the top, and routes every net again in detail on its
+guides. The trim stage mends hold misses left
 after that by threshold-voltage swaps, with no new wire. Each stage keeps a
 hash of its inputs in `build/BLOCK/stamps/` and runs again only when that
 hash changes. The GDS is written with fixed dates, so that a stream written
