@@ -183,6 +183,14 @@ hash of its inputs in `build/BLOCK/stamps/` and runs again only when that
 hash changes. The GDS is written with fixed dates, so that a stream written
 again from the same database is the same file.
 
+Runs repeat exactly at a fixed thread count (`THREADS`, 4 unless given), and
+may differ at another. The recorded top was built on 12 threads up to its ECO
+round (fourth pass, `runs/fgp_array_fourth_final.rst`) and on 14 for the
+patch, trim and final stages (`runs/fgp_array_final.rst`); the recorded
+partition on 8 threads (`runs/push_lane_final.rst`). Both levels were
+last built from an empty build folder for the fourth pass; the later passes
+started again from the top's ECO database.
+
 ## Layout of the repository
 
 | Folder | Contents |
