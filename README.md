@@ -102,11 +102,19 @@ Open (see `signoff/pending` for each figure):
 
 - Port-register skew across the levels (own check): 8,362 of 13,329 pairs
   beyond 30 ps at SS on the seventh pass, worst -228.1 ps, between the
-  partitions' `out_valid` registers and the collectors' clock gates. Closing
-  it means building the top's clock tree again against the partitions'
-  insertion delays, and routing the top again from that stage. The pair
-  count grew from 11,442 in the fifth pass, all of it in the `tck` pairs of
-  six partitions; the cause has not been traced.
+  partitions' `out_valid` registers and the collectors' clock gates. The
+  misses come from where each partition's clocks arrive
+  (`runs/port_skew_cause.rst`). The top's branch balance takes the
+  partition's Liberty mean (390 ps at SS) where its port registers sit at
+  425 ps, the test clock is not balanced (the `wrck` pins of the outer
+  columns arrive 90 ps after those of the inner ones), and the routed trunk
+  moves each column's clock pins by -17 to +29 ps from the CTS estimate.
+  Shifting each partition's clocks alone would leave 230 pairs over. Closing
+  it means a views figure for the port registers, a balanced test clock, a
+  correction of the balance on the extracted wires, and routing the top
+  again from its CTS stage. The pair count grew from 11,442 in the fifth
+  pass, all of it in the `tck` pairs of six partitions; that growth has not
+  been traced.
 
 Weaknesses that we found and list:
 
