@@ -1,0 +1,77 @@
+MBIST top bench on the RTL: the lane_credits assertion
+======================================================
+
+``tests/netlist/mbist_top_tb.sv`` is written for the final netlists
+(``make mbist-netlist``), where it passes. Run on the RTL in Icarus (every
+file under ``rtl/``, ``tb/tap_master.sv``, ``tb/ring_master.sv`` and the
+macro model, built with ``iverilog -g2012``), it still passes, in 5,920 cycles
+with no fail flag. But 12 immediate assertions in ``lane_credits`` fail first::
+
+   ERROR: rtl/top/lane_credits.v:42:
+          Time: 30625  Scope: mbist_top_tb.dut.u_credits.g_lane[7]
+   ...
+          Time: 41875  Scope: mbist_top_tb.dut.u_credits.g_lane[3]
+
+The same RTL built with Verilator 5.046 and ``--assert`` (seeds 1 to 4, random
+initial values) fails no assertion.
+
+Cause
+-----
+
+A probe module printed the distributor's credit counters and the partitions'
+``lane_in_credit`` on each ``clk`` edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Time (ns)
+     - Reset at the counters
+     - ``lane_in_credit``
+     - Credit pulses at the counters
+     - Counters
+   * - 26.875
+     - asserted
+     - unknown
+     - unknown
+     - 0
+   * - 28.125
+     - asserted
+     - 0
+     - unknown
+     - 0
+   * - 29.375
+     - released
+     - 0
+     - unknown in columns 1 to 3
+     - 0
+   * - 30.625
+     - released
+     - 0
+     - unknown in columns 2 and 3
+     - unknown
+
+The bench declares ``trst_n`` as 0 from time 0, so it never falls. The TAP's
+reset synchronizer models its asynchronous clear on the falling edge, and so it
+stays unknown until the first rising edge of ``tck`` at 27.1 ns. ``wrstn``
+and the partitions' wrapper selects stay unknown with it, and so does every
+partition output (a second probe saw ``tap_rst_sync_n``, ``wrstn`` and
+``lane_in_credit`` turn known at 27.1 ns). The bench releases ``rst_n`` at
+24.7 ns, before that edge, and the synchronized reset reaches the counters at
+29.4 ns. The
+spine stages that carry ``lane_in_credit`` west have no reset, and they still
+hold the unknown when the credit counters leave reset. The counters then stay
+unknown, and each later check of the assertion reads an unknown and fails.
+
+A copy of the bench in which ``trst_n`` starts at 1 and falls at 0.05 ns gave
+known credit pulses and counters throughout, no assertion failure, and the
+same result (5,920 cycles, fail flags 0).
+
+What it leaves
+--------------
+
+On silicon the synchronizer is held clear while ``trst_n`` is low, so the
+case needs a TAP reset at power-up. Without one, and with the TAP not taken
+to Test-Logic-Reset before ``rst_n`` is released, a wrapper can power up in
+WS_INTEST or WS_EXTEST. The credit counters would then take credit pulses that
+no partition sent. This is the reset order that ``runs/reset_xcheck.rst``
+already lists as open. We changed neither the RTL nor the bench.

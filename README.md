@@ -148,9 +148,16 @@ Weaknesses that we found and list:
   (bit 0 of a `>= 2` compare on three bits); at the top, one unreachable
   leading-zero bit (the sums stay below 2^39), one equivalent MAC buffer
   enable, and three that only keep clock gates or SRAM reads on.
-- A netlist MBIST bench on the RTL showed a `lane_credits` assertion right
-  after reset, and a four-state top netlist run left the ring response
-  unknown; neither has been traced.
+- The netlist MBIST bench, run on the RTL in Icarus, fails 12 `lane_credits`
+  assertions right after reset and still passes. Its `trst_n` starts low with
+  no falling edge, so the TAP's reset synchronizer, the wrappers and the
+  partitions' outputs stay unknown until the first `tck` edge, after the
+  core's reset. The credit counters then take unknown pulses from the spine
+  stages, which have no reset (`runs/mbist_bench_rtl.rst`). With a falling
+  edge on `trst_n` no assertion fails. On silicon the same order needs a TAP
+  reset at power-up, as the reset order above.
+- A four-state top netlist run left the ring response unknown; it has not
+  been traced.
 - `MAC_LANES` stays at 4. At 2 lanes the partition comes nearest the planned
   30,000 cells but misses both locked throughput goals (16 and 128 cycles).
 
