@@ -69,9 +69,12 @@ same result (5,920 cycles, fail flags 0).
 What it leaves
 --------------
 
-On silicon the synchronizer is held clear while ``trst_n`` is low, so the
-case needs a TAP reset at power-up. Without one, and with the TAP not taken
-to Test-Logic-Reset before ``rst_n`` is released, a wrapper can power up in
-WS_INTEST or WS_EXTEST. The credit counters would then take credit pulses that
-no partition sent. This is the reset order that ``runs/reset_xcheck.rst``
-already lists as open. We changed neither the RTL nor the bench.
+On silicon the synchronizer is held clear while ``trst_n`` is low, so
+``wrstn`` is low from power-up, as the plan states under IEEE 1500 wrapper.
+The failure is one of the bench and of the edge-triggered model of an
+asynchronous clear that is low from time 0. The credit counters still rely
+on it: the spine stages that carry ``lane_in_credit`` have no reset, so every
+partition's credit output must be known and low for the depth of those stages
+(up to 4 cycles) before the core's reset ends. That holds whenever ``trst_n``
+is asserted at power-up, or the TAP is in Test-Logic-Reset, before ``rst_n``
+is released. We changed neither the RTL nor the bench.

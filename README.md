@@ -154,8 +154,8 @@ Weaknesses that we found and list:
   partitions' outputs stay unknown until the first `tck` edge, after the
   core's reset. The credit counters then take unknown pulses from the spine
   stages, which have no reset (`runs/mbist_bench_rtl.rst`). With a falling
-  edge on `trst_n` no assertion fails. On silicon the same order needs a TAP
-  reset at power-up, as the reset order above.
+  edge on `trst_n` no assertion fails. On silicon the counters rely on
+  `trst_n`, or Test-Logic-Reset, before `rst_n` is released.
 - A four-state top netlist run left the ring response unknown; it has not
   been traced.
 - `MAC_LANES` stays at 4. At 2 lanes the partition comes nearest the planned
