@@ -78,3 +78,18 @@ partition's credit output must be known and low for the depth of those stages
 (up to 4 cycles) before the core's reset ends. That holds whenever ``trst_n``
 is asserted at power-up, or the TAP is in Test-Logic-Reset, before ``rst_n``
 is released. We changed neither the RTL nor the bench.
+
+Four-state run on the final netlists
+------------------------------------
+
+``python3 scripts/mbist_netlist.py top --simulator icarus`` on the seventh
+pass's final netlists of both levels (Icarus, four-state, 254 s of
+simulation) printed::
+
+   PASS top: icarus build 66 s, run 254 s, done seen 5920 clk cycles after the start, fail flags 0000000000000000
+
+The bench compares every ring read of the status register and the IDCODE
+with ``!==``, so an unknown response would have counted as a bench error,
+and it counted none. An earlier four-state run of the top netlist, whose
+record was not kept, had left the ring response unknown. We did not see that
+again, and its cause was not traced.

@@ -156,8 +156,10 @@ Weaknesses that we found and list:
   stages, which have no reset (`runs/mbist_bench_rtl.rst`). With a falling
   edge on `trst_n` no assertion fails. On silicon the counters rely on
   `trst_n`, or Test-Logic-Reset, before `rst_n` is released.
-- A four-state top netlist run left the ring response unknown; it has not
-  been traced.
+- An earlier four-state run of the top netlist left the ring response
+  unknown. On the seventh pass's netlists the MBIST top bench in Icarus
+  reads every ring response known and passes in 5,920 cycles; the earlier
+  case was not traced.
 - `MAC_LANES` stays at 4. At 2 lanes the partition comes nearest the planned
   30,000 cells but misses both locked throughput goals (16 and 128 cycles).
 
