@@ -206,7 +206,7 @@ early-check:
 
 # Four-state reset check of both levels. A copy of the partition without the slot's reset
 # must fail it first, so that a pass below means something.
-.PHONY: reset-xcheck
+.PHONY: reset-xcheck reset-xcheck-netlist
 
 reset-xcheck:
 	mkdir -p build/reset_xcheck
@@ -214,6 +214,15 @@ reset-xcheck:
 	grep -q "^FAIL lane_busy" build/reset_xcheck/fault.log
 	@echo "reset check fails on the copy without the slot reset, as it must"
 	$(PYTHON) scripts/reset_xcheck.py push_lane fgp_array
+
+# The netlist copy whose pin reset register feeds back its own output never leaves reset.
+reset-xcheck-netlist:
+	mkdir -p build/reset_xcheck
+	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --loop 'reset_pin$$_DFF_P_' | tee build/reset_xcheck/netlist_looped.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL lane_busy" build/reset_xcheck/netlist_looped.log
+	@echo "reset check fails on the netlist copy that never resets, as it must"
+	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v
 
 # NETLIST SIMULATIONS
 # Scan shift and memory test on the final netlists. A partition copy with one
@@ -321,7 +330,7 @@ ir-check: $(ACTIVITY)
 # fails if any did.
 .PHONY: signoff own-checks
 
-OWN_CHECKS = reset-xcheck scan-shift mbist-netlist flat-timing port-skew utilization-check slvt-check idle-power-check ir-check
+OWN_CHECKS = reset-xcheck reset-xcheck-netlist scan-shift mbist-netlist flat-timing port-skew utilization-check slvt-check idle-power-check ir-check
 
 signoff:
 	$(MAKE) final views BLOCK=push_lane RTL_FILES="$(call rtl_files,push_lane)"

@@ -248,8 +248,8 @@ sequential cells and ignores them with a message, which does not matter
 without delays. The script counts these messages and stops on any other build
 error, and on an input port of the level that the bench leaves unconnected.
 The run covers power-up with every reset asserted together. It does not cover
-one domain's reset while the others run, nor the netlists, which are not yet
-written.
+one domain's reset while the others run. The netlists were not yet written
+then, and their run is below.
 
 Fix and rerun
 -------------
@@ -281,3 +281,26 @@ reset, and it clears the wrapper instruction asynchronously. The rerun gave::
    * - other control outputs
      - known
      - known
+
+Final netlists
+--------------
+
+``make reset-xcheck-netlist`` runs the same benches on the seventh pass's
+final netlists, with the kit's cell models and wrappers for the L and SL
+cells (3 minutes 41 seconds). A copy of the partition netlist in which the
+pin reset register ``reset_pin$_DFF_P_`` takes its own QN at its D input
+never leaves its unknown power-up state, and the target requires that run to
+fail on ``lane_busy``. It printed ``push_lane: 1 passed, 6 failed``, with
+only ``wso`` known. The netlists themselves gave::
+
+   push_lane: 7 passed, 0 failed
+   fgp_array: 5 passed, 0 failed
+
+with every figure as on the RTL: the readies end at 1, ``result_out_tvalid``,
+``ring_out_valid`` and ``tdo_en`` at 0, and ``ring_out_data``, ``tdo`` and
+both ``scan_out`` buses are known throughout.
+
+A probe copy with that register's D pin tied to 1 instead, so that the
+partition is never reset, passed all 7 outputs, with ``lane_busy`` ending at
+1 and ``tile_buffer_free`` at 0. The check finds outputs left unknown, and a
+reset whose absence leaves known but wrong values passes it.

@@ -6,6 +6,9 @@ import re
 import subprocess
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import scan_shift  # noqa: E402
+
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 MACRO_MODEL = "tb/models/fakeram7_256x32.v"
 RUN_CYCLES = 400
@@ -213,7 +216,24 @@ def patched_copy(patch, build):
     return target, copy
 
 
-def run_level(top, files, build):
+def looped_copy(netlist, instance, build):
+    os.makedirs(build, exist_ok=True)
+    with open(os.path.join(ROOT, netlist)) as handle:
+        text = handle.read()
+    found = re.search(r"\\" + re.escape(instance) + r" \s*\(([^;]*);", text)
+    output = re.search(r"\.QN\(([^)]*)\)", found.group(1)) if found else None
+    if not output or ".D(" not in found.group(1):
+        print(f"{netlist}: no register {instance} with D and QN pins")
+        sys.exit(2)
+    connections = re.sub(r"\.D\([^)]*\)", f".D({output.group(1)})", found.group(1), count=1)
+    text = text[:found.start(1)] + connections + text[found.end(1):]
+    copy = os.path.join(build, os.path.basename(netlist))
+    with open(copy, "w") as handle:
+        handle.write(text)
+    return copy
+
+
+def run_level(top, files, build, netlists=False):
     level = LEVELS[top]
     os.makedirs(build, exist_ok=True)
     bench = os.path.join(build, "reset_xcheck_tb.v")
@@ -226,6 +246,12 @@ def run_level(top, files, build):
     # without delays.
     cells = sorted(glob.glob(os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                           "platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v")))
+    # The kit models its R cells alone, so a netlist's L and SL cells get wrappers around them.
+    if netlists:
+        modules = {}
+        for name in files:
+            modules.update(scan_shift.read_netlist(os.path.join(ROOT, name)))
+        cells = scan_shift.cell_wrappers(scan_shift.used_masters(modules), os.path.join(build, "cell_wrappers.v"), "icarus")
     program = os.path.join(build, "reset_xcheck.vvp")
     command = ["iverilog", "-g2012", "-Wportbind", "-o", program, "-s", "reset_xcheck_tb", bench] + files + [MACRO_MODEL]
     for cell in cells:
@@ -293,17 +319,29 @@ def main():
     parser.add_argument("levels", nargs="+", choices=sorted(LEVELS))
     parser.add_argument("--files", nargs="+", help="design files in place of the design description's, one level only")
     parser.add_argument("--fault", help="patch applied to a copy of one design file")
+    parser.add_argument("--netlists", action="store_true", help="the files of --files are gate-level netlists")
+    parser.add_argument("--loop", metavar="INSTANCE",
+                        help="feeds this register's QN to its D in a copy of the first netlist, so that it keeps "
+                             "its unknown power-up value")
     arguments = parser.parse_args()
     if arguments.files and len(arguments.levels) > 1:
         parser.error("--files takes one level")
+    if arguments.netlists and not arguments.files:
+        parser.error("--netlists needs --files")
+    if arguments.loop and not arguments.netlists:
+        parser.error("--loop needs --netlists")
 
     failed = 0
     for top in arguments.levels:
-        build = os.path.join(ROOT, "build/reset_xcheck", top)
+        build = os.path.join(ROOT, "build/reset_xcheck", top + ("-netlist" if arguments.netlists else ""))
         files = arguments.files
         if not files:
             with open(os.path.join(ROOT, "designs", f"{top}.json")) as handle:
                 files = json.load(handle)["files"]
+        if arguments.loop:
+            build += "-looped"
+            print(f"{top}: {arguments.loop} fed from its own QN in a copy of {files[0]}")
+            files = [looped_copy(files[0], arguments.loop, build)] + files[1:]
         if arguments.fault:
             build += "-" + os.path.splitext(os.path.basename(arguments.fault))[0]
             target, copy = patched_copy(os.path.abspath(arguments.fault), build)
@@ -312,7 +350,7 @@ def main():
                 sys.exit(2)
             files = [copy if name == target else name for name in files]
             print(f"{top}: {target} replaced by a copy with {arguments.fault}")
-        result = run_level(top, files, build)
+        result = run_level(top, files, build, arguments.netlists)
         if result is None:
             sys.exit(2)
         failed += result

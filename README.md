@@ -56,7 +56,7 @@ The project's own checks ran on those two databases.
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
 | Flat timing across the levels | met | met in every mode: setup +7.0 ps (capture, SS), hold +2.2 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
 | Port-register skew across the levels | 30 ps a pair | 8,362 of 13,329 pairs beyond at SS, worst -228.1 ps (fifth pass: 6,712 of 11,442, worst -208.0 ps); FF not run, since the target stops at the first corner that fails | `make port-skew` (open), `runs/port_skew_SS.txt` |
-| Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels; not run on netlists | `make reset-xcheck` |
+| Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels, and on the seventh pass's final netlists (partition 7 of 7 outputs, top 5 of 5) | `make reset-xcheck`, `make reset-xcheck-netlist`, `runs/reset_xcheck.rst` |
 
 ## What is closed and what is open
 
@@ -160,6 +160,10 @@ Weaknesses that we found and list:
   unknown. On the seventh pass's netlists the MBIST top bench in Icarus
   reads every ring response known and passes in 5,920 cycles; the earlier
   case was not traced.
+- The four-state reset check sees unknown outputs, not wrong ones. A netlist
+  copy with the D pin of the partition's pin reset register tied to 1, so
+  that the partition is never reset, passed all 7 outputs (`lane_busy` ended at 1
+  and `tile_buffer_free` at 0, against 0 and 1 with the reset).
 - `MAC_LANES` stays at 4. At 2 lanes the partition comes nearest the planned
   30,000 cells but misses both locked throughput goals (16 and 128 cycles).
 
@@ -183,7 +187,7 @@ make test                       # the CI set: model, unit tests, reset check, be
 make final BLOCK=push_lane      # partition to GDS, then make views BLOCK=push_lane
 make final BLOCK=fgp_array      # top to GDS, with the partition's views and GDS
 make signoff                    # both levels to GDS, the sign-off command, and the own checks
-make scan-shift mbist-netlist flat-timing port-skew physical-check
+make reset-xcheck-netlist scan-shift mbist-netlist flat-timing port-skew physical-check
 python3 -m model.gen_cases      # regenerates tests/cases/
 ```
 
