@@ -20,7 +20,13 @@ its whole run on the seventh pass reads `SIGNOFF PASS fgp_array: 29 passed; not 
 (`runs/fgp_array_signoff.txt`). `signoff/pending` lists every check of the
 sign-off command that does not pass, with its figure, and every one of the
 project's own checks that is unmet: one remains, the port-register skew
-across the levels. The RTL is frozen at commit 81e768a; a later change under `rtl/`
+across the levels. `make signoff THREADS=12` on a clean checkout of commit
+57f7304 rebuilt both levels to the same databases, netlists, views and GDS
+as the recorded runs, and gave the same own-check results
+(`runs/clean_signoff.rst`). On that build the partition's sign-off passed,
+and the top's failed levels and record only, because a stopped run had
+emptied the partition's sign-off folder before it; that pair of runs is
+still to be made again. The RTL is frozen at commit 81e768a; a later change under `rtl/`
 names the report, review finding or failing test that calls for it.
 
 ## Targets and results
@@ -208,9 +214,11 @@ Runs repeat exactly at a fixed thread count (`THREADS`, 4 unless given), and
 may differ at another. The recorded top was built on 12 threads up to its ECO
 round (fourth pass, `runs/fgp_array_fourth_final.rst`) and on 14 for the
 patch, trim and final stages (`runs/fgp_array_final.rst`); the recorded
-partition on 8 threads (`runs/push_lane_final.rst`). Both levels were
-last built from an empty build folder for the fourth pass; the later passes
-started again from the top's ECO database.
+partition on 8 threads (`runs/push_lane_final.rst`). The later passes
+started again from the top's ECO database. `make signoff THREADS=12` on a
+clean checkout of commit 57f7304, with an empty build folder, gave the same
+databases, netlists, views and GDS at both levels, and the same own-check
+results (`runs/clean_signoff.rst`).
 
 ## Layout of the repository
 
