@@ -13,8 +13,9 @@ finished were taken as they were, since each keeps a hash of its inputs
 (``build/BLOCK/stamps/``). To fit the second session, the make was stopped as
 it started the partition's sign-off, and the sign-off runs and the own checks
 were started by hand with the commands of the ``signoff`` target, side by
-side. The partition's sign-off ran from the same checkout while the top was
-routed.
+side. A first partition sign-off ran from the same checkout while the top
+was routed. The pair of sign-off runs that this record rests on ran
+afterwards on the finished build (see Sign-off).
 
 Build
 -----
@@ -55,34 +56,39 @@ RVT); SS setup +88.3 ps and FF hold +0.3 ps in the partition.
 Sign-off
 --------
 
-The partition's run, ``signoff run -j 3 signoff/push_lane.toml`` on this
-build, reads ``SIGNOFF PASS push_lane: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`` (``runs/clean_push_lane_signoff.txt``).
-Its figures equal those in ``runs/signoff.csv``, and its record item passes
-18 of 18: setup +88.3 ps, hold +4.1 ps, ``power_mw`` 33.519.
+The two sign-off runs were made in order, with nothing stopped between them,
+each with its own folder, from the clean work tree at 57f7304 on 12 threads:
 
-The top's run, ``signoff run -j 11 signoff/fgp_array.toml``, started at
-08:26 UTC on this build's GDS, which is byte for byte the one that
-``runs/fgp_array_signoff.txt`` signed off. It ended after 97 minutes with
-``SIGNOFF FAIL fgp_array (not signed off): 28 passed; failed: levels,
-record`` (``runs/clean_fgp_array_signoff.txt``)::
+.. list-table::
+   :header-rows: 1
 
-   FAIL  levels       0 of 1 items passed, 0 s
-           fail push_lane: no run of its own has judged this GDS; see 'signoff help levels'
-   FAIL  record       18 of 19 items passed, 0 s
-           fail power_mw: 7.3031, recorded as 275.46 (within 5.51)
+   * - Run
+     - Wall time
+     - Result
+   * - ``signoff run -j 12 signoff/push_lane.toml --out build/signoff/push_lane``
+     - 22 minutes
+     - ``SIGNOFF PASS push_lane: 29 passed; not applicable: frozen, antenna,
+       rebuilt, levels, faults`` (``runs/clean_push_lane_signoff.txt``)
+   * - ``signoff run -j 12 signoff/fgp_array.toml --out build/signoff/fgp_array``
+     - 90 minutes, with drc the last item at 89
+     - ``SIGNOFF PASS fgp_array: 30 passed; not applicable: frozen, antenna,
+       rebuilt, faults`` (``runs/clean_fgp_array_signoff.txt``)
 
-Both misses come from how the run was started, not from the design. When
-the make was stopped, it had just started its own partition sign-off with
-``--out build/signoff/push_lane``, the folder of the partition run above,
-and a run empties its folder first. The top's run therefore found no
-partition run that had judged the partition's GDS (levels), and its power
-lacked the eight partitions' 268.2 mW (7.3 mW is the top's own cells, and
-275.46 mW was recorded with the partitions). Every other item passed with
-the recorded figures: setup +11.1 ps, hold +2.2 ps, wire length 453,130 um,
-DRC, LVS, routing, electrical and the rest. The partition's run and then the
-top's must be made again, in that order and without a stop between them,
-to complete this record.
+Both ``figures`` lines equal those of the recorded runs
+(``runs/push_lane_signoff.txt``, ``runs/fgp_array_signoff.txt``), and both
+record items pass (18 of 18 and 19 of 19). The top's run judges two items
+that its recorded run did not: ``levels``, which finds the partition run
+above on the same GDS, and ``record``. Partition: setup +88.3 ps, hold
++4.1 ps, ``power_mw`` 33.519. Top: setup +11.1 ps, hold +2.2 ps,
+``power_mw`` 275.46, wire length 453,130 um.
+
+A first pair of runs on this build, in an earlier session, passed the
+partition (29 passed, on 3 threads) and failed the top on levels and record
+alone: the make had been stopped just after it started its own partition
+sign-off, which empties its folder first, so the top's run found no
+partition run that had judged the GDS, and its power lacked the eight
+partitions (7.30 mW against 275.46 mW). The pair above replaces those two
+records.
 
 Own checks
 ----------

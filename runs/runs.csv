@@ -32,5 +32,5 @@ push_lane_rebuild,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.
 fgp_array_pass5,fgp_array,final,845.856 x 220.590,24392,4650,84.7,4.9,3.7,0,5.4,0,0,patch round (clock leaves, slew with 10% margin, hold 10 ps, whole block routed again on kept guides) and trim (3 Vt swaps); setup and hold met in every mode; slew 12 pins; flat timing met
 fgp_array_pass6,fgp_array,final,845.856 x 220.590,24392,4694,84.7,4.8,13.5,0,1.9,0,0,SIGNOFF OPEN (28 passed; open electrical on 2 slew pins); patch with 441 repeaters on 206 long nets; setup and hold met in every mode; flat timing met
 fgp_array_pass7,fgp_array,final,845.856 x 220.590,24392,4694,84.7,4.8,11.1,0,2.2,0,0,SIGNOFF PASS (29 passed); patch moves the guides of three 200 um scan wires along the south edge strip from M2 to M6; setup and hold met in every mode; flat timing met; port skew open
-push_lane_clean,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,0,0,make signoff THREADS=12 from a clean checkout of 57f7304; databases byte for byte as recorded; SIGNOFF PASS (29 passed)
-fgp_array_clean,fgp_array,final,845.856 x 220.590,24392,4694,84.7,4.8,11.1,0,2.2,0,0,make signoff THREADS=12 from a clean checkout of 57f7304; GDS byte for byte the seventh pass's; SIGNOFF FAIL (28 passed; levels and record failed since the partition's sign-off folder had been emptied by a stopped run; to run again); own checks as the seventh pass; port skew open
+push_lane_clean,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,0,0,make signoff THREADS=12 from a clean checkout of 57f7304; databases byte for byte as recorded; SIGNOFF PASS (29 passed) in two runs; the second preceded the top's
+fgp_array_clean,fgp_array,final,845.856 x 220.590,24392,4694,84.7,4.8,11.1,0,2.2,0,0,make signoff THREADS=12 from a clean checkout of 57f7304; GDS byte for byte the seventh pass's; SIGNOFF PASS (30 passed; levels and record judged) right after the partition's second run; own checks as the seventh pass; port skew open

@@ -13,20 +13,22 @@ pipeline. The kit is ASAP7 and the core clock is 800 MHz.
 
 ![fgp_array after routing](runs/fgp_array_final.png)
 
-The partition `push_lane` is **signed off**: its last recorded run, on its
-GDS streamed with fixed dates, reads `SIGNOFF PASS push_lane: 28 passed`
-(`runs/push_lane_pass6_signoff.txt`). The top `fgp_array` is **signed off**:
-its whole run on the seventh pass reads `SIGNOFF PASS fgp_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`
-(`runs/fgp_array_signoff.txt`). `signoff/pending` lists every check of the
-sign-off command that does not pass, with its figure, and every one of the
-project's own checks that is unmet: one remains, the port-register skew
-across the levels. `make signoff THREADS=12` on a clean checkout of commit
-57f7304 rebuilt both levels to the same databases, netlists, views and GDS
-as the recorded runs, and gave the same own-check results
-(`runs/clean_signoff.rst`). On that build the partition's sign-off passed,
-and the top's failed levels and record only, because a stopped run had
-emptied the partition's sign-off folder before it; that pair of runs is
-still to be made again. The RTL is frozen at commit 81e768a; a later change under `rtl/`
+Both levels pass the sign-off command. The partition `push_lane` reads
+`SIGNOFF PASS push_lane: 28 passed` on its GDS streamed with fixed dates
+(`runs/push_lane_pass6_signoff.txt`), and the top `fgp_array` reads
+`SIGNOFF PASS fgp_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`
+on the seventh pass (`runs/fgp_array_signoff.txt`). `make signoff
+THREADS=12` on a clean checkout of commit 57f7304 rebuilt both levels to
+the same databases, netlists, views and GDS, and the sign-off runs on that
+build passed with the same figures, the top's with levels and record judged
+(`SIGNOFF PASS fgp_array: 30 passed`, `runs/clean_signoff.rst`).
+
+The design is **not signed off** as a whole, because one of the project's
+own checks fails: the port-register skew across the levels, with 8,362 of
+13,329 register pairs beyond 30 ps at SS (`runs/port_skew_SS.txt`, cause in
+`runs/port_skew_cause.rst`). `signoff/pending` lists it with its figure,
+and would list any check of the sign-off command that did not pass.
+The RTL is frozen at commit 81e768a; a later change under `rtl/`
 names the report, review finding or failing test that calls for it.
 
 ## Targets and results
@@ -218,7 +220,7 @@ partition on 8 threads (`runs/push_lane_final.rst`). The later passes
 started again from the top's ECO database. `make signoff THREADS=12` on a
 clean checkout of commit 57f7304, with an empty build folder, gave the same
 databases, netlists, views and GDS at both levels, and the same own-check
-results (`runs/clean_signoff.rst`).
+results, and both sign-off runs passed on it (`runs/clean_signoff.rst`).
 
 ## Layout of the repository
 
