@@ -115,6 +115,90 @@ judged on the global routes would therefore not track the routed tree. The
 trunk's 150 um spans were routed on M6 for three spans and on M4 for two,
 and the tap to column 3 on M3.
 
+Drift after the route stage
+---------------------------
+
+A balance judged at the route stage would not hold either. Probe sessions
+read the seventh pass's route database with the SPEF that the ECO stage
+extracted from it, the ECO database with the SPEF that the patch stage
+extracted, and the final database with its SPEF (late arrival, SS, rising
+edge, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Route
+     - ECO
+     - Final
+   * - ``u_lane_0/clk``
+     - 463.3
+     - 465.5
+     - 466.3
+   * - ``u_lane_1/clk``
+     - 446.1
+     - 451.0
+     - 453.7
+   * - ``u_lane_2/clk``
+     - 477.5
+     - 497.9
+     - 498.5
+   * - ``u_lane_3/clk``
+     - 485.3
+     - 484.4
+     - 486.0
+   * - ``u_lane_0/wrck``
+     - 462.3
+     - 469.8
+     - 477.1
+   * - ``u_gate_collector_west.u_icg/CLK``
+     - 689.2
+     - 728.2
+     - 726.0
+   * - ``clone_3_u_gate_mbist.u_icg/CLK``
+     - 839.3
+     - 857.8
+     - 824.8
+
+The ECO stage routes every signal wire again, clock nets included, and the
+patch stage reroutes the nets that it touches. Together they moved the
+partitions' pins by up to 21 ps and the clock gates by up to 39 ps. The
+partitions of one column moved alike. So the correction has to come after
+the last routing.
+
+A swap of threshold voltage changes no wire. A probe on the final database
+swapped clock buffers and read the arrivals again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells swapped
+     - Pin
+     - Change
+   * - the 12 balance buffers (BUFx4, LVT) in front of ``u_lane_0/clk``
+     - ``u_lane_0/clk``
+     - -47.0 ps to SLVT, +94.6 ps to RVT
+   * - the three repeaters (BUFx12f, SLVT) between the clk port and the top's
+       register tree
+     - ``g_column_gate[0]`` clock gate
+     - +20.5 ps to LVT, +59.3 ps to RVT; the partitions' pins do not move
+   * - ``wire6947`` (BUFx16f, SLVT) in front of ``u_lane_0/wrck`` and
+       ``u_lane_4/wrck``
+     - ``u_lane_0/wrck``
+     - +8.4 ps to LVT, +23.7 ps to RVT
+   * - ``clkbuf_1_0_2_tck`` (BUFx12, LVT), shared by ``u_lane_0`` and ``u_lane_1``
+     - both ``wrck`` pins
+     - -8 ps to SLVT, +13 ps to RVT
+
+A balance buffer moves by -3.9 ps to SLVT and +7.9 ps to RVT. On clk the
+seventh pass has 4 to 12 balance buffers in front of six of the partitions'
+pins, and the top's register tree can be delayed as a whole, so swaps alone
+could bring every partition's mean to the top's. On tck they cannot. The
+``wrck`` pins of columns 0 and 3 hang behind one more repeater, already SLVT,
+than those of columns 1 and 2, and no buffer serves columns 0 and 3 alone
+that could be made faster. Their split of about 75 ps has to be balanced by
+the tree.
+
 What it takes
 -------------
 
@@ -122,9 +206,11 @@ What it takes
   port registers for each corner, and the top's branch balance takes that
   figure in place of the Liberty mean.
 - The top's test clock gets the same branch balance as clk.
-- The partitions' clock pins are measured again on the extracted wires after
-  routing, and the balance buffers in front of each pin are corrected there,
-  as a scripted step with incremental routing.
+- After the last routing, the balance buffers of each branch move to a
+  slower or faster threshold voltage until each partition's port registers
+  and the top's registers that they meet have the same mean arrival on the
+  extracted wires. This step changes no wire, so it can run with the hold
+  trim.
 
 A trial of the first two at the CTS stage (a copy of the flow, run on the
 seventh pass's placed top) brought the partitions' ``wrck`` branches to 629
