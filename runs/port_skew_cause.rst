@@ -199,6 +199,45 @@ than those of columns 1 and 2, and no buffer serves columns 0 and 3 alone
 that could be made faster. Their split of about 75 ps has to be balanced by
 the tree.
 
+Balance by threshold voltage, trial on the final database
+---------------------------------------------------------
+
+A trial script read the seventh pass's final database with its SPEF at SS
+and FF. For each partition and balanced clock it found the top's registers
+on the paths into and out of the partition, and took the partition's
+registers to sit at its pin's arrival plus the port-register mean of its
+views (425.1 ps late at SS for clk). It then chose one shift for the top's
+registers and one for each partition, within the reach of their own
+buffers, that left the fewest top registers beyond 22 ps of the partition,
+and swapped threshold voltages to reach those shifts. It changed 24 cells
+and no wire: the three repeaters between the clk port and the top's
+register tree to RVT (the top's registers 59.3 ps later), and 21 balance
+buffers in front of six partitions' clk pins. On tck it found no buffer to
+swap. The flow's timing of the swapped database read setup +2.3 ps at SS
+(+10.3 ps before) and hold +3.3 ps at FF (unchanged).
+
+The own check, run on the swapped netlist with the same SPEF files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pairs beyond 30 ps at SS
+     - Seventh pass
+     - After the swaps
+   * - clk (3,807 pairs)
+     - 2,916
+     - 289, of which 12 at clock gates
+   * - tck (9,522 pairs)
+     - 5,439
+     - 5,439
+   * - All
+     - 8,362
+     - 5,736
+
+The clk pairs' mean skew by partition moved from +23 to +72 ps to -7 to
++5 ps. The tck pairs are unchanged, as the section above expects. The swaps
+were not written to a database, since the check still fails on tck.
+
 What it takes
 -------------
 
@@ -217,8 +256,12 @@ seventh pass's placed top) brought the partitions' ``wrck`` branches to 629
 to 637 ps against 631 ps for the top's test registers, and the partitions'
 clk branches to 880 to 905 ps, within one balance buffer (25.7 ps at SS)
 of the top's branches (880 to 905 ps). The balance target rose from 858 to
-892 ps. These changes are not in the
-flow yet, so the records of this repository do not depend on them.
+892 ps. The threshold-voltage balance is the trial above. None of the
+three is in the flow yet, so the records of this repository do not depend
+on them. A build of the top from its CTS stage with the first two, on the
+seventh pass's placed top and the unchanged partition, was started beside
+this record. Its CTS stage gave the same branch figures as the trial, and
+its route stage was running when this record was written.
 
 What was not traced
 -------------------
