@@ -117,10 +117,14 @@ Open (see `signoff/pending` for each figure):
   425 ps, the test clock is not balanced (the `wrck` pins of the outer
   columns arrive 90 ps after those of the inner ones), and the routed trunk
   moves each column's clock pins by -17 to +29 ps from the CTS estimate.
-  Shifting each partition's clocks alone would leave 230 pairs over. Closing
-  it means a views figure for the port registers, a balanced test clock, a
-  correction of the balance on the extracted wires, and routing the top
-  again from its CTS stage. The pair count grew from 11,442 in the fifth
+  The ECO and patch stages move the clock pins again, by up to 21 ps.
+  Shifting each partition's clocks alone would leave 230 pairs over. A
+  trial swap of threshold voltages on 24 clock buffers of the final
+  database, with no new wire, cut the clk pairs beyond 30 ps from 2,916 to
+  289 and left the 5,439 `tck` pairs, since no buffer serves the outer
+  columns' `wrck` pins alone. Closing it means a views figure for the port
+  registers, a balanced test clock, that swap after the last routing, and
+  routing the top again from its CTS stage. The pair count grew from 11,442 in the fifth
   pass, all of it in the `tck` pairs of six partitions; that growth has not
   been traced.
 
