@@ -261,7 +261,11 @@ three is in the flow yet, so the records of this repository do not depend
 on them. A build of the top from its CTS stage with the first two, on the
 seventh pass's placed top and the unchanged partition, was started beside
 this record. Its CTS stage gave the same branch figures as the trial, and
-its route stage was running when this record was written.
+its route stage routed clean. The own check on its route database, as
+routed and extracted there (before the ECO and patch stages and with no
+swap), read 2,201 of 11,798 pairs beyond 30 ps at SS, worst -214.4 ps. The
+tck pairs' mean by partition came to -14 to -23 ps (+60 to -27 ps on the
+seventh pass), and the clk pairs' mean to +1 to +39 ps.
 
 What was not traced
 -------------------
