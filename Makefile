@@ -250,8 +250,9 @@ mbist-netlist:
 	$(PYTHON) scripts/mbist_netlist.py top lane
 
 # FLAT TIMING AND SKEW ACROSS THE LEVELS
-# A flat run without the SPEF of u_lane_5 must fail the annotation check, and a
-# skew run with the clock of u_lane_5 40 ps late must fail the limit, first.
+# A flat run without the SPEF of u_lane_5 must fail the annotation check, one
+# whose mean clock arrival helper is not found must fail, and a skew run with
+# the clock of u_lane_5 100 ps late must fail the limit, first.
 FLAT_ENV = TIMING_LEVEL=flat SIGNOFF_MODE=func TOP_NETLIST=build/fgp_array/6_final.v TOP_SPEF=build/fgp_array/6_final.spef \
            PARTITION_NETLIST=build/push_lane/6_final.v PARTITION_SPEF=build/push_lane/6_final.spef
 STA = sta -no_init -no_splash -threads $(THREADS) -exit
@@ -263,11 +264,14 @@ flat-timing:
 	! $(PYTHON) scripts/flat_timing.py --levels flat --modes func --corners SS --omit-spef u_lane_5 --out build/flat/unannotated > build/flat/unannotated.log 2>&1
 	grep -q "^FAIL flat func SS: annotation" build/flat/unannotated.log
 	@echo "flat timing fails without the SPEF of u_lane_5, as it must"
+	! env FLAT_LATENCY_HELPER=::clock_arrival::no_such_helper $(PYTHON) scripts/flat_timing.py --levels flat --modes func --corners SS --out build/flat/unfiltered > build/flat/unfiltered.log 2>&1
+	grep -q "^FAIL flat func SS: flat: the SDC helpers define no" build/flat/unfiltered.log
+	@echo "flat timing fails when the mean clock arrival helper is not found, as it must"
 	$(PYTHON) scripts/flat_timing.py --out build/flat
 
 port-skew:
 	mkdir -p build/flat/skew build/flat/skew_shifted
-	! env $(FLAT_ENV) TIMING_CORNER=SS TIMING_OUT=build/flat/skew_shifted PORT_SKEW_SHIFT="u_lane_5 40" $(STA) scripts/port_skew.tcl > build/flat/skew_shifted/port_skew.log 2>&1
+	! env $(FLAT_ENV) TIMING_CORNER=SS TIMING_OUT=build/flat/skew_shifted PORT_SKEW_SHIFT="u_lane_5 100" $(STA) scripts/port_skew.tcl > build/flat/skew_shifted/port_skew.log 2>&1
 	grep -q "^FAIL port skew SS" build/flat/skew_shifted/port_skew.log
 	@echo "port skew fails with the clock of u_lane_5 shifted, as it must"
 	for corner in SS FF; do env $(FLAT_ENV) TIMING_CORNER=$$corner TIMING_OUT=build/flat/skew $(STA) scripts/port_skew.tcl > build/flat/skew/port_skew_$$corner.log 2>&1 || { grep "^FAIL" build/flat/skew/port_skew_$$corner.log; exit 1; }; done

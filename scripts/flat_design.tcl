@@ -115,24 +115,44 @@ set ::clock_tree_built 1
 # inside a partition instance are therefore left out of that mean: once the
 # SDC has sourced the sign-off command's SDC helpers, the helper that lists
 # the registers' latencies is given a filter.
+# FLAT_LATENCY_HELPER names another helper, for the run that must fail.
+set latency_helper ::clock_arrival::latencies
+if {[info exists ::env(FLAT_LATENCY_HELPER)] && $::env(FLAT_LATENCY_HELPER) ne ""} {
+  set latency_helper $::env(FLAT_LATENCY_HELPER)
+}
+set filter_installed 0
+set filter_calls 0
+set filter_dropped 0
+set filter_kept 0
 proc top_registers_only {command code result op} {
-  global partitions
-  if {[file tail [lindex $command end]] ne "sdc.tcl" || [info commands ::clock_arrival::all_latencies] ne ""} {
+  global latency_helper filter_installed
+  if {[file tail [lindex $command end]] ne "sdc.tcl" || $filter_installed} {
     return
   }
-  rename ::clock_arrival::latencies ::clock_arrival::all_latencies
-  proc ::clock_arrival::latencies {{skip {}}} {
+  if {[info commands $latency_helper] eq ""} {
+    stop "flat: the SDC helpers define no $latency_helper to filter"
+  }
+  rename $latency_helper ::flat_all_latencies
+  proc $latency_helper {{skip {}}} {
     set found {}
-    dict for {clock pins} [::clock_arrival::all_latencies $skip] {
+    incr ::filter_calls
+    dict for {clock pins} [::flat_all_latencies $skip] {
       dict for {pin corners} $pins {
-        set name [sta::get_full_name $pin]
+        if {[catch {sta::get_full_name $pin} name]} {
+          stop "flat: $::latency_helper gave $pin, which is no pin"
+        }
         set slash [string first / $name]
-        if {$slash > 0 && [string range $name 0 [expr {$slash - 1}]] in $::partitions} continue
+        if {$slash > 0 && [string range $name 0 [expr {$slash - 1}]] in $::partitions} {
+          incr ::filter_dropped
+          continue
+        }
+        incr ::filter_kept
         dict set found $clock $pin $corners
       }
     }
     return $found
   }
+  set filter_installed 1
   puts "flat: the SDC's mean clock arrival counts only the top's own registers"
 }
 if {$level eq "flat"} {
@@ -141,6 +161,19 @@ if {$level eq "flat"} {
 if {[catch {read_sdc constraints/$design.sdc} message]} {
   stop "constraints/$design.sdc: $message"
 }
+
+# The filter must have run and found registers on both sides, or the helpers
+# have changed their form.
+if {$level eq "flat"} {
+  if {!$filter_installed || !$filter_calls} {
+    stop "flat: the SDC never called $latency_helper, so the mean clock arrival was not filtered"
+  }
+  if {!$filter_dropped || !$filter_kept} {
+    stop "flat: the mean clock arrival filter left out $filter_dropped and kept $filter_kept register clock pins"
+  }
+  puts "flat: mean clock arrival over $filter_kept top register clock pins, $filter_dropped partition pins left out, $filter_calls calls"
+}
+
 # The partition's SDC derates the SRAM's typical-only view by 10%. The top's
 # SDC has no SRAM of its own, so the flat run sets the same derate.
 if {$level eq "flat"} {

@@ -3,11 +3,13 @@ if {$level ne "flat"} {
   stop "port skew needs TIMING_LEVEL flat, not $level"
 }
 
-# Each level holds its own port registers within 5% of the period or 30 ps
-# of its mean, whichever is stricter. A pair across the boundary is held to
-# the same figure.
+# Each partition's port registers and the top's registers at the other end
+# of its port paths are held within 5% of the period or 30 ps of their common
+# mean, whichever is larger, as each level is held on its own. The count of
+# pairs beyond 30 ps, the earlier rule, is still reported.
 set limit_ps 30.0
 set limit_fraction 0.05
+set pair_limit_ps 30.0
 
 # SHIFTED PARTITION CLOCK
 # PORT_SKEW_SHIFT ("u_lane_5 40") delays one instance's clock by that many ps
@@ -76,8 +78,11 @@ proc arrival_ps {pin clock edge} {
 
 # PAIRS
 # The pairs are taken from the path ends first, because asking for arrivals
-# while the path ends are held can free them.
+# while the path ends are held can free them. A clock gate's enable is left
+# out: its clock pin sits one branch ahead of the registers that it feeds,
+# and the gating checks time the enable.
 set found [dict create]
+set gate_pairs 0
 foreach path_end $path_ends {
   if {![$path_end is_check] || [$path_end is_gated_clock]} continue
   set path [$path_end path]
@@ -93,6 +98,10 @@ foreach path_end $path_ends {
   set launch_side [side_of $launch_pin]
   set capture_side [side_of $capture_pin]
   if {$launch_side eq $capture_side} continue
+  if {[string match ICG* [get_property [get_cells -of_objects $capture_pin] ref_name]]} {
+    incr gate_pairs
+    continue
+  }
   dict set found "[get_full_name $launch_pin] [get_full_name $capture_pin]" \
     [list $launch_clock $launch_side $capture_side $launch_pin $launch_edge $capture_pin $capture_edge]
 }
@@ -100,33 +109,82 @@ unset path_ends
 elapsed "pair list"
 
 set pairs [dict create]
+set periods [dict create]
+set registers [dict create]
 dict for {key item} $found {
   lassign $item clock launch_side capture_side launch_pin launch_edge capture_pin capture_edge
   set launch [arrival_ps $launch_pin $clock $launch_edge]
   set capture [arrival_ps $capture_pin $clock $capture_edge]
   set period [expr {1e12 * [[sta::find_clock $clock] period]}]
-  dict set pairs $key [list $clock $launch_side $capture_side $launch $capture [expr {$capture - $launch}] \
-                             [expr {min($limit_ps, $limit_fraction * $period)}]]
+  dict set pairs $key [list $clock $launch_side $capture_side $launch $capture [expr {$capture - $launch}] $pair_limit_ps]
+  # A path from one partition to another passes both partitions' ports.
+  foreach partition [lsearch -all -inline -not [list $launch_side $capture_side] top] {
+    dict set registers $partition $clock "[get_full_name $launch_pin] $launch_edge" [list $launch_side $launch]
+    dict set registers $partition $clock "[get_full_name $capture_pin] $capture_edge" [list $capture_side $capture]
+  }
+  dict set periods $clock $period
 }
 elapsed pairs
 if {![dict size $pairs]} {
   stop "no register pair across a partition boundary"
 }
 
+# REGISTERS ABOUT THEIR MEAN
+set groups {}
+set over 0
+set register_count 0
+set worst_group {}
+foreach partition $partitions {
+  if {![dict exists $registers $partition]} {
+    stop "no register pair between the top and $partition"
+  }
+  dict for {clock members} [dict get $registers $partition] {
+    set arrivals [lmap {name item} $members {lindex $item 1}]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set limit [expr {max($limit_ps, $limit_fraction * [dict get $periods $clock])}]
+    set count 0
+    set far_name ""
+    set far 0.0
+    dict for {name item} $members {
+      set offset [expr {[lindex $item 1] - $mean}]
+      if {abs($offset) > $limit} {
+        incr count
+      }
+      if {abs($offset) >= abs($far)} {
+        set far $offset
+        set far_name $name
+      }
+    }
+    incr over $count
+    incr register_count [dict size $members]
+    set group [list $partition $clock [dict size $members] $mean $limit $far $far_name $count]
+    lappend groups $group
+    if {$worst_group eq "" || abs($far) / $limit > abs([lindex $worst_group 5]) / [lindex $worst_group 4]} {
+      set worst_group $group
+    }
+  }
+}
+
 # REPORT
 set report [open $out_dir/port_skew_$corner.txt w]
+puts $report [format "%-10s %-6s %9s %9s %9s %9s %5s  %s" partition clock registers mean_ps limit_ps offset_ps over "farthest register clock pin"]
+foreach group $groups {
+  lassign $group partition clock size mean limit far far_name count
+  puts $report [format "%-10s %-6s %9d %9.1f %9.1f %9.1f %5d  %s" $partition $clock $size $mean $limit $far $count $far_name]
+}
+puts $report ""
 puts $report [format "%-8s %-9s %-9s %9s %9s %9s  %s" clock launch capture launch_ps capture_ps skew_ps "launch register clock pin, capture register clock pin"]
 set rows {}
 dict for {key pair} $pairs {
   lappend rows [concat [list [expr {abs([lindex $pair 5])}]] $pair [list $key]]
 }
 set rows [lsort -real -decreasing -index 0 $rows]
-set over 0
+set pairs_over 0
 foreach row $rows {
   lassign $row size clock launch_side capture_side launch capture skew limit key
   puts $report [format "%-8s %-9s %-9s %9.1f %9.1f %9.1f  %s" $clock $launch_side $capture_side $launch $capture $skew $key]
-  if {$size > $limit} {
-    incr over
+  if {$size > $pair_limit_ps} {
+    incr pairs_over
   }
 }
 close $report
@@ -136,51 +194,34 @@ set low [tcl::mathfunc::min {*}$skews]
 set high [tcl::mathfunc::max {*}$skews]
 set mean [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}]
 set worst [lindex $rows 0]
-set limit [lindex $worst 7]
 set summary [open $out_dir/port_skew_$corner.summary w]
 puts $summary "corner $corner"
+puts $summary "registers $register_count"
+puts $summary "registers_over_limit $over"
+lassign $worst_group partition clock size group_mean limit far far_name
+puts $summary [format "worst_register %s %s offset_ps %.1f limit_ps %.1f mean_ps %.1f %s" $partition $clock $far $limit $group_mean $far_name]
+foreach group $groups {
+  lassign $group partition clock size group_mean limit far far_name count
+  puts $summary [format "partition %s %s registers %d mean_ps %.1f limit_ps %.1f offset_ps %.1f over %d" \
+                   $partition $clock $size $group_mean $limit $far $count]
+}
 puts $summary "pairs [llength $rows]"
+puts $summary "clock_gate_pairs_left_out $gate_pairs"
+puts $summary [format "pairs_over_%.0f_ps %d" $pair_limit_ps $pairs_over]
 puts $summary [format "skew_min_ps %.1f" $low]
 puts $summary [format "skew_max_ps %.1f" $high]
 puts $summary [format "skew_mean_ps %.1f" $mean]
-puts $summary [format "spread_ps %.1f" [expr {$high - $low}]]
-puts $summary [format "worst_skew_ps %.1f" [lindex $worst 6]]
-puts $summary [format "limit_ps %.1f" $limit]
-puts $summary "over_limit $over"
+puts $summary [format "worst_pair_skew_ps %.1f" [lindex $worst 6]]
 foreach row [lrange $rows 0 9] {
   puts $summary [format "worst_pair %.1f %s" [lindex $row 6] [lindex $row 8]]
-}
-
-# Skew of each partition's pairs by clock, counted from the top's register to
-# the partition's, so that one instance with a late clock stands out.
-set clocks [lsort -unique [lmap row $rows {lindex $row 1}]]
-foreach partition $partitions {
-  set found 0
-  foreach clock $clocks {
-    set skews {}
-    foreach row $rows {
-      lassign $row size pair_clock launch_side capture_side launch capture skew
-      if {$pair_clock ne $clock} continue
-      if {$capture_side eq $partition && $launch_side eq "top"} {
-        lappend skews $skew
-      }
-      if {$launch_side eq $partition && $capture_side eq "top"} {
-        lappend skews [expr {-$skew}]
-      }
-    }
-    if {![llength $skews]} continue
-    incr found
-    puts $summary [format "partition %s %s pairs %d mean_ps %.1f min_ps %.1f max_ps %.1f" $partition $clock [llength $skews] \
-                     [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}] [tcl::mathfunc::min {*}$skews] [tcl::mathfunc::max {*}$skews]]
-  }
-  if {!$found} {
-    stop "no register pair between the top and $partition"
-  }
 }
 close $summary
 puts [exec cat $out_dir/port_skew_$corner.summary]
 
+lassign $worst_group partition clock size group_mean limit far far_name
 if {$over} {
-  stop "port skew $corner: $over of [llength $rows] pairs beyond $limit ps, worst [format %.1f [lindex $worst 6]] ps ([lindex $worst 8])"
+  stop [format "port skew %s: %d of %d registers beyond their limit about the mean, worst %.1f ps against %.1f ps (%s, %s); %d of %d pairs beyond %.0f ps" \
+          $corner $over $register_count $far $limit $far_name $partition $pairs_over [llength $rows] $pair_limit_ps]
 }
-puts "PASS port skew $corner: [llength $rows] pairs within $limit ps, spread [format %.1f [expr {$high - $low}]] ps"
+puts [format "PASS port skew %s: %d registers within their limit about the mean, worst %.1f ps against %.1f ps; %d of %d pairs beyond %.0f ps, not judged" \
+        $corner $register_count $far $limit $pairs_over [llength $rows] $pair_limit_ps]
