@@ -45,6 +45,8 @@ FLOW_COMMON = flow/lib/platform.tcl flow/lib/libraries.tcl flow/lib/checks.tcl
 
 # The top is placed with the partition's views.
 HARD_VIEWS = $(if $(filter fgp_array,$(BLOCK)),build/push_lane/views/push_lane.lef $(foreach corner,SS TT FF,build/push_lane/views/push_lane_$(corner).lib))
+# The top's trim balances its clock against the partition's port registers.
+HARD_CLOCKS = $(if $(filter fgp_array,$(BLOCK)),$(foreach corner,SS FF,build/push_lane/views/push_lane_$(corner).clock))
 
 STAGE_INPUTS_synth = $(RTL_FILES) flow/lib/synth.tcl flow/lib/libraries.tcl flow/$(BLOCK)/setup.tcl
 STAGE_INPUTS_floorplan = $(STAMPS)/synth.sha flow/lib/floorplan.tcl flow/lib/scan.tcl $(FLOW_COMMON) \
@@ -54,7 +56,7 @@ STAGE_INPUTS_cts = $(STAMPS)/place.sha flow/lib/cts.tcl flow/$(BLOCK)/clock.tcl 
 STAGE_INPUTS_route = $(STAMPS)/cts.sha flow/lib/route.tcl flow/lib/reports.tcl
 STAGE_INPUTS_eco = $(STAMPS)/route.sha flow/lib/eco.tcl flow/$(BLOCK)/eco.tcl $(sort $(wildcard eco/$(BLOCK)/*.tcl))
 STAGE_INPUTS_patch = $(STAMPS)/eco.sha flow/lib/patch.tcl flow/$(BLOCK)/patch.tcl
-STAGE_INPUTS_trim = $(STAMPS)/patch.sha flow/lib/trim.tcl flow/$(BLOCK)/trim.tcl
+STAGE_INPUTS_trim = $(STAMPS)/patch.sha flow/lib/trim.tcl $(if $(filter fgp_array,$(BLOCK)),flow/lib/balance.tcl) flow/$(BLOCK)/trim.tcl $(HARD_CLOCKS)
 STAGE_INPUTS_final = $(STAMPS)/trim.sha flow/lib/final.tcl flow/lib/reports.tcl
 STAGE_INPUTS_gds = $(STAMPS)/final.sha scripts/gds_fixed_dates.py $(if $(filter fgp_array,$(BLOCK)),build/push_lane/6_final.gds)
 STAGE_INPUTS_views = $(STAMPS)/final.sha flow/lib/views.tcl $(FLOW_COMMON)
@@ -123,6 +125,7 @@ $(BUILD_DIR)/6_final.gds: $(STAMPS)/gds.sha | $(BUILD_DIR)/6_final.odb
 views: $(BUILD_DIR)/views/$(BLOCK)_SS.lib $(BUILD_DIR)/views/$(BLOCK)_TT.lib $(BUILD_DIR)/views/$(BLOCK)_FF.lib
 
 $(BUILD_DIR)/views/$(BLOCK).lef: $(BUILD_DIR)/views/$(BLOCK)_SS.lib
+$(BUILD_DIR)/views/$(BLOCK)_%.clock: $(BUILD_DIR)/views/$(BLOCK)_%.lib
 
 $(BUILD_DIR)/views/$(BLOCK)_%.lib: $(STAMPS)/views.sha | $(BUILD_DIR)/6_final.odb
 	VIEW_CORNER=$* $(OPENROAD) flow/lib/views.tcl > $(LOG)/views_$*.log 2>&1 || (tail -30 $(LOG)/views_$*.log; exit 1)

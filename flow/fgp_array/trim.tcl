@@ -5,3 +5,15 @@
 set trim_round 1
 set trim_hold_margin_ps 3
 set trim_setup_floor_ps 10
+
+# CLOCK BALANCE
+# Each partition's port registers and the top's registers that meet them are
+# held within 5% of the period or 30 ps of their common mean at SS. The plan
+# keeps 8 ps for the difference between these wires and the sign-off's, and
+# the partition's registers a further 28 ps for their own spread about their
+# mean (27.9 ps at SS in the partition's sign-off).
+set trim_balance_ports {clk tck}
+set trim_balance_floor_ps 30
+set trim_balance_fraction 0.05
+set trim_balance_margin_ps 8
+set trim_balance_spread_ps 28

@@ -149,6 +149,21 @@ set block_db [ord::get_db_block]
 set swaps 0
 set swap_list {}
 set unmended {}
+
+# CLOCK BALANCE
+# The balance across the levels comes first, since it moves clock arrivals
+# that the hold trim then sees (flow/lib/balance.tcl).
+if {[info exists trim_balance_ports]} {
+  source flow/lib/balance.tcl
+  set balance_setup_floor [worst_path_slack max ss]
+  set balance_hold_floor [expr {min([worst_path_slack min ff], $trim_hold_margin_ps)}]
+  foreach port $trim_balance_ports {
+    balance_clock $port $trim_balance_floor_ps $trim_balance_fraction $trim_balance_margin_ps $trim_balance_spread_ps \
+      $balance_setup_floor $balance_hold_floor
+  }
+  set swap_list [balance_swaps]
+  puts "trim: [llength $swap_list] clock buffers swapped for the balance; after, [corner_slacks]"
+}
 # Flip-flops, latches and clock gates of the kit
 set sequential_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC)}
 
