@@ -441,6 +441,9 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
     if {$best eq "" || $total < [lindex $best 0] || ($total == [lindex $best 0] && $moves < [lindex $best 1])} {
       set best [list $total $moves $top_shift $shifts]
     }
+    if {$top_shift == 0} {
+      set unshifted [list $total $moves $top_shift $shifts]
+    }
   }
   lassign $best planned moves top_shift shifts
   puts [format "balance %s: plan leaves %d registers beyond, top shift %d ps, partition shifts %s" $port $planned $top_shift $shifts]
@@ -448,6 +451,7 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   # SWAPS
   # A knob whose swaps take the worst setup or hold slack below its floor goes
   # back as it was.
+  set top_refused 0
   set moves [list top $top_knob $top_pins $top_shift]
   foreach {name shift} $shifts {
     lassign [dict get $plan $name] pin knob
@@ -455,6 +459,10 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   }
   foreach {name knob pins shift} $moves {
     if {$shift == 0 || ![llength $knob]} continue
+    if {$name ne "top" && $top_refused} {
+      set shift [dict get [lindex $unshifted 3] $name]
+      if {$shift == 0} continue
+    }
     set saved [lmap inst $knob {balance_flavor $inst}]
     set before [expr {[tcl::mathop::+ {*}[lmap pin $pins {balance_arrival $pin}]] / [llength $pins]}]
     set reached [balance_set $knob $pins [expr {$before + $shift}]]
@@ -465,6 +473,12 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
         balance_swap $inst $flavor
       }
       puts [format "balance %s: %s shift of %d ps left out, setup %.1f ps and hold %.1f ps" $port $name $shift $setup $hold]
+      # The partitions then take the plan without a top shift.
+      if {$name eq "top"} {
+        set top_refused 1
+        puts [format "balance %s: without a top shift the plan leaves %d registers beyond, partition shifts %s" $port \
+                [lindex $unshifted 0] [lindex $unshifted 3]]
+      }
       continue
     }
     puts [format "balance %s: %s from %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" $port $name $before $reached $setup $hold]
