@@ -43,3 +43,10 @@ set patch_detour_ratio 1.25
 # below the partitions. M6 has about a quarter of M2's resistance per micron
 # in the kit's wire model.
 set patch_strip_layer M6
+# PORT REGISTER TAPS
+# Top registers more than 45 ps from their group's mean get up to four
+# BUFx2 delay buffers of their own, or move up to four levels up the tree.
+set patch_tap_ports {clk}
+set patch_tap_target_ps 45
+set patch_tap_delay_cell BUFx2_ASAP7_75t_R
+set patch_tap_steps 4

@@ -10,10 +10,11 @@ set trim_setup_floor_ps 10
 # Each partition's port registers and the top's registers that meet them are
 # held within 5% of the period or 30 ps of their common mean at SS. The plan
 # keeps 8 ps for the difference between these wires and the sign-off's, and
-# the partition's registers a further 28 ps for their own spread about their
-# mean (27.9 ps at SS in the partition's sign-off).
+# the partition's registers a further 10 ps for their own spread about their
+# mean: the port registers that meet the top's lie within 9.5 ps of it in the
+# seventh pass's flat timing.
 set trim_balance_ports {clk tck}
 set trim_balance_floor_ps 30
 set trim_balance_fraction 0.05
 set trim_balance_margin_ps 8
-set trim_balance_spread_ps 28
+set trim_balance_spread_ps 10

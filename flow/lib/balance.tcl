@@ -262,7 +262,10 @@ proc balance_leaves {port groups shared top_limit partition_limit setup_floor ho
   }
 }
 
-proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
+# The clock on a port, each partition's pin on its tree with the buffers
+# above it, and the top registers on the clock's paths into and out of each
+# partition, or an empty list
+proc balance_pairs {port} {
   global hard_blocks
   set db_block [ord::get_db_block]
   set clock_name ""
@@ -275,14 +278,8 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   }
   if {$clock_name eq ""} {
     flow_fail "balance $port: no clock on the port"
-    return
+    return {}
   }
-  set limit [expr {max($floor, $fraction * 1e12 * [[sta::find_clock $clock_name] period])}]
-  set top_limit [expr {$limit - $margin}]
-  set partition_limit [expr {$limit - $margin - $spread}]
-  puts [format "balance %s: registers within %.1f ps of their mean, %.1f ps planned for the top's and %.1f ps for the partitions'" \
-          $port $limit $top_limit $partition_limit]
-
   # PARTITION PINS ON THIS CLOCK
   set partitions [dict create]
   foreach inst [$db_block getInsts] {
@@ -300,7 +297,7 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   }
   if {![dict size $partitions]} {
     flow_fail "balance $port: no partition pin on its tree"
-    return
+    return {}
   }
 
   # PAIRS
@@ -332,10 +329,45 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
     set top_pins [lmap pin [lsort -unique $top_pins] {expr {[string match "$name/*" $pin] ? [continue] : $pin}}]
     if {![llength $top_pins]} {
       flow_fail "balance $port: no top register meets $name"
-      return
+      return {}
     }
     dict set registers $name [lmap pin $top_pins {get_pins $pin}]
   }
+
+  return [list $clock_name $partitions $registers]
+}
+
+# Count and mean late arrival of the port registers behind a partition pin,
+# from the views stage
+proc balance_inside {iterm} {
+  global hard_blocks
+  set master [lindex $hard_blocks 0]
+  set path build/$master/views/${master}_SS.clock
+  set channel [open $path]
+  set view_lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set pin_name [[$iterm getMTerm] getName]
+  foreach line $view_lines {
+    if {[lindex $line 0] eq $pin_name} {
+      return [lrange $line 1 2]
+    }
+  }
+  flow_fail "balance: no port register arrival for $pin_name in $path"
+  return {}
+}
+
+proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
+  set db_block [ord::get_db_block]
+  set found [balance_pairs $port]
+  if {![llength $found]} {
+    return
+  }
+  lassign $found clock_name partitions registers
+  set limit [expr {max($floor, $fraction * 1e12 * [[sta::find_clock $clock_name] period])}]
+  set top_limit [expr {$limit - $margin}]
+  set partition_limit [expr {$limit - $margin - $spread}]
+  puts [format "balance %s: registers within %.1f ps of their mean, %.1f ps planned for the top's and %.1f ps for the partitions'" \
+          $port $limit $top_limit $partition_limit]
 
   # KNOBS
   # A partition's knob is the buffers above its pin that serve it alone, the
@@ -373,26 +405,15 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
           [join [lmap inst $top_knob {$inst getName}] " "] $top_low $top_high [llength $top_pins]]
 
   # PARTITION ARRIVALS AND REACH
-  set master [lindex $hard_blocks 0]
-  set channel [open build/$master/views/${master}_SS.clock]
-  set view_lines [split [string trim [read $channel]] "\n"]
-  close $channel
   set plan [dict create]
   dict for {name item} $partitions {
     lassign $item iterm ancestors
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set pin_name [[$iterm getMTerm] getName]
-    set inside ""
-    foreach line $view_lines {
-      if {[lindex $line 0] eq $pin_name} {
-        set count [lindex $line 1]
-        set inside [lindex $line 2]
-      }
-    }
-    if {$inside eq ""} {
-      flow_fail "balance $port: no port register arrival for $pin_name in build/$master/views/${master}_SS.clock"
+    set view_figures [balance_inside $iterm]
+    if {![llength $view_figures]} {
       return
     }
+    lassign $view_figures count inside
     set knob [balance_own_chain $iterm]
     set low 0.0
     set high 0.0
@@ -441,6 +462,9 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
     if {$best eq "" || $total < [lindex $best 0] || ($total == [lindex $best 0] && $moves < [lindex $best 1])} {
       set best [list $total $moves $top_shift $shifts]
     }
+    if {$top_shift == 0} {
+      set unshifted [list $total $moves $top_shift $shifts]
+    }
   }
   lassign $best planned moves top_shift shifts
   puts [format "balance %s: plan leaves %d registers beyond, top shift %d ps, partition shifts %s" $port $planned $top_shift $shifts]
@@ -448,6 +472,7 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   # SWAPS
   # A knob whose swaps take the worst setup or hold slack below its floor goes
   # back as it was.
+  set top_refused 0
   set moves [list top $top_knob $top_pins $top_shift]
   foreach {name shift} $shifts {
     lassign [dict get $plan $name] pin knob
@@ -455,6 +480,10 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   }
   foreach {name knob pins shift} $moves {
     if {$shift == 0 || ![llength $knob]} continue
+    if {$name ne "top" && $top_refused} {
+      set shift [dict get [lindex $unshifted 3] $name]
+      if {$shift == 0} continue
+    }
     set saved [lmap inst $knob {balance_flavor $inst}]
     set before [expr {[tcl::mathop::+ {*}[lmap pin $pins {balance_arrival $pin}]] / [llength $pins]}]
     set reached [balance_set $knob $pins [expr {$before + $shift}]]
@@ -465,6 +494,12 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
         balance_swap $inst $flavor
       }
       puts [format "balance %s: %s shift of %d ps left out, setup %.1f ps and hold %.1f ps" $port $name $shift $setup $hold]
+      # The partitions then take the plan without a top shift.
+      if {$name eq "top"} {
+        set top_refused 1
+        puts [format "balance %s: without a top shift the plan leaves %d registers beyond, partition shifts %s" $port \
+                [lindex $unshifted 0] [lindex $unshifted 3]]
+      }
       continue
     }
     puts [format "balance %s: %s from %.1f to %.1f ps, setup %.1f ps, hold %.1f ps" $port $name $before $reached $setup $hold]
@@ -490,4 +525,108 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   }
   set fixed [concat $shared [lmap inst $top_knob {$inst getName}]]
   balance_leaves $port $groups $fixed $top_limit $partition_limit $setup_floor $hold_floor
+}
+
+# Groups of a port's clock: for each partition, its pin, the count and mean
+# arrival of its port registers behind the pin, and the top registers that
+# meet them
+proc balance_groups {port} {
+  set found [balance_pairs $port]
+  if {![llength $found]} {
+    return {}
+  }
+  lassign $found clock_name partitions registers
+  set groups [dict create]
+  dict for {name item} $partitions {
+    lassign $item iterm ancestors
+    set view_figures [balance_inside $iterm]
+    if {![llength $view_figures]} {
+      return {}
+    }
+    lassign $view_figures count inside
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    dict set groups $name [list $pin $count $inside [dict get $registers $name]]
+  }
+  return $groups
+}
+
+# Offset of each top register from its group's mean, the largest where it
+# meets several partitions
+proc balance_offsets {groups} {
+  set offsets [dict create]
+  dict for {name group} $groups {
+    lassign $group pin count inside tops
+    set partition_arrival [expr {[balance_arrival $pin] + $inside}]
+    set arrivals [lmap top $tops {balance_arrival $top}]
+    set mean [expr {($count * $partition_arrival + [tcl::mathop::+ {*}$arrivals]) / double($count + [llength $arrivals])}]
+    foreach top $tops arrival $arrivals {
+      set top_name [get_full_name $top]
+      set offset [expr {$arrival - $mean}]
+      if {![dict exists $offsets $top_name] || abs($offset) > abs([dict get $offsets $top_name])} {
+        dict set offsets $top_name $offset
+      }
+    }
+  }
+  return $offsets
+}
+
+# TAPS
+# Before the last routing, a top register beyond target of its group's mean
+# gets delay buffers of its own on its clock pin when early, and is tapped one
+# level up the tree at a time when late, never across a clock gate. The
+# partitions' registers are left to the buffers above their pins.
+proc balance_taps {port target delay_cell max_steps} {
+  set groups [balance_groups $port]
+  if {![llength $groups]} {
+    flow_fail "balance $port: no groups for the taps"
+    return
+  }
+  set offsets [balance_offsets $groups]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set before 0
+  dict for {name offset} $offsets {
+    if {abs($offset) > $target} {
+      incr before
+    }
+  }
+  set delayed 0
+  set tapped 0
+  dict for {name offset} $offsets {
+    if {abs($offset) <= $target} continue
+    set pin [get_pins $name]
+    set mean [expr {[balance_arrival $pin] - $offset}]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$offset < 0} {
+      lassign [$iterm getAvgXY] found x y
+      for {set step 0} {$step < $max_steps && [balance_arrival $pin] - $mean < -$target} {incr step} {
+        incr delayed
+        insert_buffer -buffer_cell $delay_cell -load_pins [list $pin] \
+          -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name balance_delay_$delayed -net_name balance_delay_net_$delayed
+      }
+    } else {
+      for {set step 0} {$step < $max_steps && [balance_arrival $pin] - $mean > $target} {incr step} {
+        set net [$iterm getNet]
+        set leaf [balance_driver $iterm]
+        if {$leaf eq "NULL" || ![balance_is_buffer $leaf] || [balance_loads $leaf] < 2} break
+        set upper [[balance_input $leaf] getNet]
+        disconnect_pin [$net getName] $name
+        connect_pin [$upper getName] $name
+        if {[balance_arrival $pin] - $mean < -$target} {
+          disconnect_pin [$upper getName] $name
+          connect_pin [$net getName] $name
+          break
+        }
+        incr tapped
+      }
+    }
+    puts [format "balance %s: %s from %.1f to %.1f ps off its group's mean" $port $name $offset [expr {[balance_arrival $pin] - $mean}]]
+  }
+  set after 0
+  dict for {name offset} [balance_offsets $groups] {
+    if {abs($offset) > $target} {
+      incr after
+    }
+  }
+  puts "balance $port: $delayed delay buffers, $tapped taps moved up, top registers beyond $target ps from $before to $after"
 }

@@ -153,6 +153,18 @@ foreach pins [dict values [clock_slew_misses]] {
   }
 }
 
+# PORT REGISTER TAPS
+# The top's registers that meet a partition are held about their group's
+# mean across the levels (flow/lib/balance.tcl). The seventh pass left 27 of
+# them 64 to 107 ps off at SS, from the top tree's spread between regions,
+# which is more than the trim's threshold-voltage swaps can move.
+if {[info exists patch_tap_ports]} {
+  source flow/lib/balance.tcl
+  foreach port $patch_tap_ports {
+    balance_taps $port $patch_tap_target_ps $patch_tap_delay_cell $patch_tap_steps
+  }
+}
+
 # LONG NETS
 # A net whose extracted slew at SS exceeds the slew limit less the slew
 # margin at any of its pins, a partition's pins included, and whose farthest
