@@ -190,18 +190,27 @@ proc balance_violations {groups top_limit partition_limit} {
   set over 0
   set wants [dict create]
   dict for {name group} $groups {
-    lassign $group pin count inside tops
-    set partition_arrival [expr {[balance_arrival $pin] + $inside}]
-    set arrivals [lmap top $tops {balance_arrival $top}]
-    set mean [expr {($count * $partition_arrival + [tcl::mathop::+ {*}$arrivals]) / double($count + [llength $arrivals])}]
-    if {abs($partition_arrival - $mean) > $partition_limit} {
-      incr over $count
-    }
-    foreach top $tops arrival $arrivals {
-      set offset [expr {$arrival - $mean}]
-      if {abs($offset) > $top_limit} {
-        incr over
-        dict set wants [get_full_name $top] [expr {$offset > 0 ? -1 : 1}]
+    lassign $group pin count inside tops fast_inside
+    # Late arrivals stand for SS and early ones for FF, where the early
+    # arrival is the smallest over the corners.
+    foreach property {arrival_max_rise arrival_min_rise} offset_inside [list $inside $fast_inside] {
+      set partition_arrival [expr {[get_property $pin $property] + $offset_inside}]
+      set arrivals [lmap top $tops {get_property $top $property}]
+      set mean [expr {($count * $partition_arrival + [tcl::mathop::+ {*}$arrivals]) / double($count + [llength $arrivals])}]
+      if {abs($partition_arrival - $mean) > $partition_limit} {
+        incr over $count
+      }
+      foreach top $tops arrival $arrivals {
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) > $top_limit} {
+          incr over
+          set top_name [get_full_name $top]
+          set way [expr {$offset > 0 ? -1 : 1}]
+          if {[dict exists $wants $top_name] && [dict get $wants $top_name] != $way} {
+            set way 0
+          }
+          dict set wants $top_name $way
+        }
       }
     }
   }
@@ -258,7 +267,7 @@ proc balance_leaves {port groups shared top_limit partition_limit setup_floor ho
   }
   puts "balance $port: $kept leaf swaps, $over registers beyond after them"
   dict for {name way} $wants {
-    puts [format "balance %s: still beyond %s, to move %s" $port $name [expr {$way > 0 ? "later" : "earlier"}]]
+    puts [format "balance %s: still beyond %s, to move %s" $port $name [expr {$way > 0 ? "later" : ($way < 0 ? "earlier" : "both ways at SS and FF")}]]
   }
 }
 
@@ -337,19 +346,19 @@ proc balance_pairs {port} {
   return [list $clock_name $partitions $registers]
 }
 
-# Count and mean late arrival of the port registers behind a partition pin,
-# from the views stage
-proc balance_inside {iterm} {
+# Count and mean late and early arrival of the port registers behind a
+# partition pin at a corner, from the views stage
+proc balance_inside {iterm {corner SS}} {
   global hard_blocks
   set master [lindex $hard_blocks 0]
-  set path build/$master/views/${master}_SS.clock
+  set path build/$master/views/${master}_$corner.clock
   set channel [open $path]
   set view_lines [split [string trim [read $channel]] "\n"]
   close $channel
   set pin_name [[$iterm getMTerm] getName]
   foreach line $view_lines {
     if {[lindex $line 0] eq $pin_name} {
-      return [lrange $line 1 2]
+      return [lrange $line 1 3]
     }
   }
   flow_fail "balance: no port register arrival for $pin_name in $path"
@@ -365,7 +374,7 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   lassign $found clock_name partitions registers
   set limit [expr {max($floor, $fraction * 1e12 * [[sta::find_clock $clock_name] period])}]
   set top_limit [expr {$limit - $margin}]
-  set partition_limit [expr {$limit - $margin - $spread}]
+  set partition_limit [expr {$limit - $spread}]
   puts [format "balance %s: registers within %.1f ps of their mean, %.1f ps planned for the top's and %.1f ps for the partitions'" \
           $port $limit $top_limit $partition_limit]
 
@@ -521,7 +530,8 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   set groups [dict create]
   dict for {name item} $plan {
     lassign $item pin knob inside low high over_at count
-    dict set groups $name [list $pin $count $inside [dict get $registers $name]]
+    lassign [balance_inside [lindex [dict get $partitions $name] 0] FF] fast_count fast_late fast_early
+    dict set groups $name [list $pin $count $inside [dict get $registers $name] $fast_early]
   }
   set fixed [concat $shared [lmap inst $top_knob {$inst getName}]]
   balance_leaves $port $groups $fixed $top_limit $partition_limit $setup_floor $hold_floor
@@ -545,7 +555,8 @@ proc balance_groups {port} {
     }
     lassign $view_figures count inside
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    dict set groups $name [list $pin $count $inside [dict get $registers $name]]
+    lassign [balance_inside $iterm FF] fast_count fast_late fast_early
+    dict set groups $name [list $pin $count $inside [dict get $registers $name] $fast_early]
   }
   return $groups
 }

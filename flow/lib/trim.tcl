@@ -150,9 +150,73 @@ set swaps 0
 set swap_list {}
 set unmended {}
 
+# Flip-flops, latches and clock gates of the kit
+set sequential_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC)}
+
+# HOLD TRIM PASS
+proc trim_hold {} {
+  global trim_hold_margin_ps trim_setup_floor_ps sequential_masters block_db swaps swap_list unmended
+  set unmended {}
+  # The endpoints and their paths' cells are read first, since timing that is
+  # updated after a swap frees the path ends.
+  set targets {}
+  foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max $trim_hold_margin_ps -group_path_count 1000 -endpoint_path_count 1] {
+    # The data path's cells, from the endpoint back to the launching register.
+    # The path's pins begin with the launching clock's tree, which stays as it
+    # is: a first trial swapped a tree buffer there.
+    set cells {}
+    set pins [[$path_end path] pins]
+    if {[lindex $pins 0] ne [$path_end pin]} {
+      set pins [lreverse $pins]
+    }
+    foreach pin $pins {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      if {$inst eq "NULL" || [regexp $sequential_masters [[$inst getMaster] getName]]} break
+      if {[dict exists $cells [$inst getName]]} continue
+      dict set cells [$inst getName] $pin
+    }
+    lappend targets [list [$path_end pin] $cells]
+  }
+  puts "trim: [llength $targets] endpoints within $trim_hold_margin_ps ps at FF"
+  foreach target $targets {
+    lassign $target end_pin cells
+    set end_name [get_full_name $end_pin]
+    dict for {name out_pin} $cells {
+      if {[hold_slack $end_pin] >= $trim_hold_margin_ps} break
+      set inst [$block_db findInst $name]
+      while {[hold_slack $end_pin] < $trim_hold_margin_ps} {
+        set master [[$inst getMaster] getName]
+        set slower [slower_master $master]
+        if {$slower eq ""} break
+        set hold_before [hold_slack $end_pin]
+        $inst swapMaster [[ord::get_db] findMaster $slower]
+        set setup [setup_through $out_pin]
+        set hold_after [hold_slack $end_pin]
+        if {$setup < $trim_setup_floor_ps || $hold_after <= $hold_before} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          puts [format "trim: %s back to %s (setup %.1f ps, hold %.1f to %.1f ps at %s)" $name $master $setup $hold_before $hold_after $end_name]
+          break
+        }
+        incr swaps
+        lappend swap_list [list $name $master $slower]
+        puts [format "trim: %s from %s to %s: hold %.1f to %.1f ps at %s, setup through it %.1f ps" \
+                $name $master $slower $hold_before $hold_after $end_name $setup]
+      }
+    }
+    if {[hold_slack $end_pin] < 0} {
+      lappend unmended $end_pin
+    }
+  }
+}
+
+trim_hold
+
 # CLOCK BALANCE
-# The balance across the levels comes first, since it moves clock arrivals
-# that the hold trim then sees (flow/lib/balance.tcl).
+# The balance across the levels (flow/lib/balance.tcl) comes between two hold
+# passes. Its swaps must keep hold at the margin, since a miss that it made
+# between two registers with no cell between them could not be mended, and
+# the second pass mends what the new clock arrivals leave.
 if {[info exists trim_balance_ports]} {
   source flow/lib/balance.tcl
   set balance_setup_floor [worst_path_slack max ss]
@@ -161,62 +225,10 @@ if {[info exists trim_balance_ports]} {
     balance_clock $port $trim_balance_floor_ps $trim_balance_fraction $trim_balance_margin_ps $trim_balance_spread_ps \
       $balance_setup_floor $balance_hold_floor
   }
-  set swap_list [balance_swaps]
-  puts "trim: [llength $swap_list] clock buffers swapped for the balance; after, [corner_slacks]"
-}
-# Flip-flops, latches and clock gates of the kit
-set sequential_masters {^(DFF|SDF|DHL|DLL|ICG|ASYNC)}
-
-# The endpoints and their paths' cells are read first, since timing that is
-# updated after a swap frees the path ends.
-set targets {}
-foreach path_end [find_timing_paths -path_delay min -corner ff -slack_max $trim_hold_margin_ps -group_path_count 1000 -endpoint_path_count 1] {
-  # The data path's cells, from the endpoint back to the launching register.
-  # The path's pins begin with the launching clock's tree, which stays as it
-  # is: a first trial swapped a tree buffer there.
-  set cells {}
-  set pins [[$path_end path] pins]
-  if {[lindex $pins 0] ne [$path_end pin]} {
-    set pins [lreverse $pins]
-  }
-  foreach pin $pins {
-    if {[get_property $pin direction] ne "output"} continue
-    set inst [[sta::sta_to_db_pin $pin] getInst]
-    if {$inst eq "NULL" || [regexp $sequential_masters [[$inst getMaster] getName]]} break
-    if {[dict exists $cells [$inst getName]]} continue
-    dict set cells [$inst getName] $pin
-  }
-  lappend targets [list [$path_end pin] $cells]
-}
-puts "trim: [llength $targets] endpoints within $trim_hold_margin_ps ps at FF"
-foreach target $targets {
-  lassign $target end_pin cells
-  set end_name [get_full_name $end_pin]
-  dict for {name out_pin} $cells {
-    if {[hold_slack $end_pin] >= $trim_hold_margin_ps} break
-    set inst [$block_db findInst $name]
-    while {[hold_slack $end_pin] < $trim_hold_margin_ps} {
-      set master [[$inst getMaster] getName]
-      set slower [slower_master $master]
-      if {$slower eq ""} break
-      set hold_before [hold_slack $end_pin]
-      $inst swapMaster [[ord::get_db] findMaster $slower]
-      set setup [setup_through $out_pin]
-      set hold_after [hold_slack $end_pin]
-      if {$setup < $trim_setup_floor_ps || $hold_after <= $hold_before} {
-        $inst swapMaster [[ord::get_db] findMaster $master]
-        puts [format "trim: %s back to %s (setup %.1f ps, hold %.1f to %.1f ps at %s)" $name $master $setup $hold_before $hold_after $end_name]
-        break
-      }
-      incr swaps
-      lappend swap_list [list $name $master $slower]
-      puts [format "trim: %s from %s to %s: hold %.1f to %.1f ps at %s, setup through it %.1f ps" \
-              $name $master $slower $hold_before $hold_after $end_name $setup]
-    }
-  }
-  if {[hold_slack $end_pin] < 0} {
-    lappend unmended $end_pin
-  }
+  set balance_list [balance_swaps]
+  lappend swap_list {*}$balance_list
+  puts "trim: [llength $balance_list] clock buffers swapped for the balance; after, [corner_slacks]"
+  trim_hold
 }
 puts "trim: $swaps cells moved to a slower flavor; after, [corner_slacks]"
 set setup_after [worst_path_slack max ss]
