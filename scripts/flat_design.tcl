@@ -132,11 +132,11 @@ proc top_registers_only {command code result op} {
   if {[info commands $latency_helper] eq ""} {
     stop "flat: the SDC helpers define no $latency_helper to filter"
   }
-  rename $latency_helper ::flat_all_latencies
+  rename $latency_helper ${latency_helper}_unfiltered
   proc $latency_helper {{skip {}}} {
     set found {}
     incr ::filter_calls
-    dict for {clock pins} [::flat_all_latencies $skip] {
+    dict for {clock pins} [${::latency_helper}_unfiltered $skip] {
       dict for {pin corners} $pins {
         if {[catch {sta::get_full_name $pin} name]} {
           stop "flat: $::latency_helper gave $pin, which is no pin"
