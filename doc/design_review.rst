@@ -143,5 +143,10 @@ that covers it. Bench runs are named by their plusargs (``test=...``).
        the four-state reset simulation, not by the review.
      - high
      - ``wrstn`` falls with the TAP reset's asynchronous assertion and clears
-       the wrapper instruction at once.
-     - four-state reset simulation (``make reset-xcheck``)
+       the wrapper instruction at once. At power-up ``trst_n`` must be
+       asserted, or the TAP put in Test-Logic-Reset, before ``rst_n`` is
+       released.
+     - four-state reset simulation (``make reset-xcheck``), which asserts
+       every reset from time zero; the MBIST top bench on the RTL, which
+       fails 12 ``lane_credits`` assertions when ``trst_n`` starts low with
+       no falling edge and none with one

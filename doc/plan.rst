@@ -572,6 +572,15 @@ crossing handshake to idle and holds every port of its domain not ready.
      - synchronizer, TAP controller, wrapper control and the TAP side of the
        MBIST handshake
 
+At power-up ``trst_n`` must be asserted, or the TAP put in
+Test-Logic-Reset, before ``rst_n`` is released, as IEEE 1149.1 requires of
+the TAP. The TAP reset drives ``wrstn`` low, which puts every partition's
+wrapper in WS_BYPASS. The spine stages that carry ``lane_in_credit`` to the
+distributor have no reset, so the credit counters need every partition's
+credit output known and low for the depth of those stages (up to 4 cycles)
+before the core's reset ends. A partition whose wrapper instruction is still
+unknown can drive that output from its boundary register instead.
+
 The stream readies and ``result_out_tvalid`` fall as soon as ``rst_n`` is
 asserted, through the synchronizer's asynchronous clear. After ``rst_n`` the
 core's active configuration is enable 0 and mask 0, and
@@ -594,6 +603,34 @@ wait. After ``ring_rst_n`` the ring registers return to
 their reset values (array enable 1, mask all ones) and the core takes that copy
 as a configuration change. A ``trst_n`` leaves the core and any MBIST run
 untouched.
+
+Clock arrival across the levels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets split each period between the two levels with the clock
+taken at the mean arrival, so a register that sits *d* from the mean takes
+*d* from one side's budget. Each level is signed off with its port
+registers held within 5% of the period or 30 ps, whichever is larger, of
+their mean. The same bound holds across the levels:
+
+- For each partition instance, the registers at both ends of the paths
+  through its ports are held within that bound about their common mean.
+  These are the partition's port registers, as the partition's own sign-off
+  ``clocks`` check selects them, and the top's registers at the other end of
+  those paths.
+- The rule holds at SS and at FF, for ``clk`` at 1.25 ns (62.5 ps) and for
+  ``tck``, which is ``wrck`` inside the partition, at 40 ns (2 ns).
+- A clock gate's enable at the top does not count as a port register. Its
+  clock pin sits one branch ahead of the registers that it feeds by design,
+  and its enable is timed by the clock-gating setup and hold checks at every
+  corner, at the top and in the flat run.
+
+``make port-skew`` judges the rule on the final netlists and their
+extracted wires. It also reports the number of register pairs more than
+30 ps apart, which was the earlier rule.
+
+Idle power
+~~~~~~~~~~
 
 Idle power is set by gating. The root gate of each partition closes when the
 partition holds no particle, marker, tile write, result or BIST work. Only the
@@ -662,7 +699,8 @@ functional port, all on ``wrck``. The instructions are WS_BYPASS (000),
 WS_EXTEST (001), WS_INTEST (010) and WS_SAMPLE (011). Other codes act as
 WS_BYPASS, and ``wrstn`` low selects WS_BYPASS at once, without waiting for a
 ``wrck`` edge. The top drives ``wrstn`` low from the asynchronous assertion of
-its TAP reset and in Test-Logic-Reset, so no partition can power up in
+its TAP reset and in Test-Logic-Reset, so with the power-up order of the
+section Clocks, resets and idle power no partition can power up in
 WS_INTEST or WS_EXTEST while the core leaves its reset. Under WS_INTEST the core's
 inputs come from the WBR's update stage, and under WS_EXTEST the partition's
 outputs do. The eight wrappers are chained from ``u_lane_0`` to ``u_lane_7``.
@@ -796,6 +834,108 @@ the requirements: 500 ps for the particle and result streams, 650 ps for the
 tile stream, 4 ns for the ring and 40% of the TCK period for the TAP, with
 BUFx4_ASAP7_75t_R drivers and loads of 4 fF (particle, result, ring) and 10 fF
 (tile, TAP, scan).
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+These are every multicycle and false path in the constraints of both
+levels. The flow's timing leaves ``test_mode``, ``scan_en`` and the wrapper
+instruction free, where sign-off's modes hold them by case analysis, so some
+exceptions apply in the flow alone. Rules 1 to 3 stay inside one clock.
+Rules 4 to 9 cross between clocks, and each crossing keeps a bound by
+``set_max_delay -ignore_clock_latency``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 20 14 12 50
+
+   * - #
+     - Exception
+     - Applies
+     - Clocks
+     - Reason and proof
+   * - 1
+     - partition and top: multicycle, setup 8 and hold 7, from ``scan_en``
+       and ``test_mode``
+     - flow
+     - inside ``clk``
+     - The pins change only at shift-cycle boundaries, eight core cycles
+       (10 ns) apart. The scan shift simulation's protocol assertion checks
+       this. At the top, their paths to ``ring_clk`` and ``tck`` registers
+       keep a bound of one shift cycle (10 ns) instead.
+   * - 2
+     - partition and top: multicycle, setup 8 and hold 7, to ``scan_out``,
+       with 40% of 10 ns outside
+     - flow
+     - inside ``clk``
+     - ``scan_out`` follows ``scan_en`` through the chain-end AND2, so it
+       changes only in shift, at 10 ns. The same assertion stands behind
+       it, and the scan shift simulation sees ``scan_out`` low in every
+       sample with ``scan_en`` low.
+   * - 3
+     - top: false hold from ``rst_n``, ``ring_rst_n``, ``trst_n`` and
+       ``ring_node_id``
+     - all modes
+     - each inside its own domain
+     - Each reset is asserted asynchronously and released through the
+       two-flop synchronizer of its domain, and held for its minimum length
+       by the reset protocol (section Clocks, resets and idle power). In
+       scan test ``test_mode`` bypasses the synchronizers and the tester
+       drives the resets between captures. ``ring_node_id`` is a strap,
+       fixed while the ring runs. Bounds of 1.25 ns, 10 ns, 40 ns and
+       10 ns replace setup. ``test=reset_core``, ``test=reset_ring``,
+       ``test=reset_all`` and the four-state reset simulation cover the
+       protocol.
+   * - 4
+     - partition: false hold between ``clk`` and ``wrck``, both ways
+     - flow
+     - crossing
+     - The boundary register captures on the 40 ns ``wrck`` values that
+       have been held for many core cycles, and its update stage changes
+       only under a wrapper instruction. Bounds of 2.5 ns into and 1.25 ns
+       out of the boundary register replace setup. Sign-off holds every
+       wrapper in WS_BYPASS, where no such path is left. ``test=tap``
+       covers WS_SAMPLE and WS_EXTEST.
+   * - 5
+     - top: false setup from ``ring_clk`` to ``scan_out``
+     - flow
+     - crossing
+     - The last chain ends on ring registers, whose bit reaches
+       ``scan_out`` only in shift, where ``clk`` and ``ring_clk`` come from
+       one source. Sign-off's ``shift`` mode times the path as one clock.
+   * - 6
+     - top: multicycle hold 7 (end) from ``ring_clk`` to ``scan_out``
+     - flow
+     - crossing
+     - Rule 2 counts its hold edge in launch periods, which are
+       ``ring_clk``'s here. This returns the hold check to the common edge,
+       as shift times it, so that the flow pads the path.
+   * - 7
+     - top: false hold between ``clk`` and ``ring_clk``, both ways (in the
+       flow, from ``ring_clk`` only to ``clk`` registers)
+     - all modes but ``shift``
+     - crossing
+     - The ring and the core exchange held data under a request and
+       acknowledge handshake, each level through a two-flop ``sync_bit``.
+       A bound of one core period replaces setup each way. ``test=config``
+       and ``test=reset_ring`` cover the handshake.
+   * - 8
+     - top: false hold from ``ring_clk`` to ``clk`` registers
+     - ``shift``
+     - crossing
+     - Every flop takes SI in shift, and the chains pass from core
+       registers to ring registers and never back, so the ring's held data
+       and request reach no ``clk`` D pin that captures. The chain order
+       files show chain 35 ending on ``ring_clk``.
+   * - 9
+     - top: false hold between ``clk`` and ``tck``, both ways
+     - all modes
+     - crossing
+     - The MBIST request, acknowledge and status pass through two-flop
+       ``sync_bit`` stages, and the fail flags are held by the core while
+       done is set. A bound of one core period replaces setup each way.
+       ``test=tap`` runs MBIST through the TAP, with a TAP reset in the
+       middle of a run.
 
 Verification
 ------------
