@@ -326,8 +326,9 @@ Each array has 36 scan chains on ``scan_in[35:0]`` and ``scan_out[35:0]``,
 of 1,239 to 1,335 flops, shifted at 10 ns. ``scan_out`` is low whenever
 ``scan_en`` is low. Chain lengths, orders, the shift and capture protocol
 and the rule that ``test_mode`` and ``scan_en`` change only at shift-cycle
-boundaries are in the PULI-FGP test notes, and the hand-off carries the
-chain files. For 16 arrays that is 576 chains.
+boundaries are in PULI-FGP test. Each level writes its chain files
+(``scan_chains.csv``, ``scan_order.csv``) for the hand-off. For 16 arrays
+that is 576 chains.
 
 The eight partitions' IEEE 1500 wrappers are reached only through the
 array's TAP (``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``tdo_en``),
@@ -386,8 +387,8 @@ Open items
      - open. ``make port-skew`` read 8,362 of 13,329 register pairs beyond
        30 ps at SS, worst -228.1 ps, on the seventh pass; FF was not run.
        The rule is now the sign-off bound about each partition's common
-       mean (PULI-FGP specification, section Clocks, resets and idle
-       power), and it has not been measured yet. The cause is where each
+       mean (PULI-FGP specification, section Clock arrival across the
+       levels), and it has not been measured yet. The cause is where each
        partition's clocks arrive (run record "Port-register skew across the
        levels: cause").
    * - slew into the partitions' input pins

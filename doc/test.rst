@@ -130,7 +130,8 @@ Chains 0 to 31 pass through the partitions: ``scan_in[4k + i]`` and
 ``scan_out[4k + i]`` of the top are chain *i* of ``u_lane_k``. Chains 32 to
 35 are the top's own. The clock branches are named by the net on the flops'
 clock pins, in chain order from ``scan_in``, with the number of flops on
-each. A lockup latch stands after each branch but the last of a top chain.
+each. A lockup latch follows every branch except the last one of a top
+chain.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -389,7 +390,7 @@ Sequence
 
 The sequencer at the top runs March C- on all 64 macros at once, on ``clk``
 at 1.25 ns, first with a solid background and then with a checkerboard. Its
-commands reach every partition over four spine stages, and each partition
+commands reach column *j* over *j* + 1 spine stages, and each partition
 registers them again at its pins.
 
 .. list-table:: March C- as built, one background
