@@ -231,15 +231,19 @@ reset-xcheck-netlist:
 # before the clean runs count.
 .PHONY: scan-shift mbist-netlist
 
+NETSIM ?= build/netsim
+
 scan-shift:
-	mkdir -p build/netsim
-	$(PYTHON) scripts/scan_shift.py push_lane --damage skip --damage-chain 1 | tee build/netsim/scan_skip.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL chain  1: .*differs from" build/netsim/scan_skip.log
-	$(PYTHON) scripts/scan_shift.py push_lane --damage lockup --damage-chain 0 | tee build/netsim/scan_lockup.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^MISS push_lane chain 0: " build/netsim/scan_lockup.log
-	@echo "scan check fails on the damaged copies, as it must"
-	$(PYTHON) scripts/scan_shift.py push_lane
-	$(PYTHON) scripts/scan_shift.py fgp_array
+	mkdir -p $(NETSIM)
+	$(PYTHON) scripts/scan_shift.py push_lane --damage skip --damage-chain 1 --out $(NETSIM) | tee $(NETSIM)/scan_skip.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL chain  1: .*differs from" $(NETSIM)/scan_skip.log
+	$(PYTHON) scripts/scan_shift.py push_lane --damage lockup --damage-chain 0 --out $(NETSIM) | tee $(NETSIM)/scan_lockup.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^MISS push_lane chain 0: " $(NETSIM)/scan_lockup.log
+	$(PYTHON) scripts/scan_shift.py push_lane --break-protocol 100 --out $(NETSIM) | tee $(NETSIM)/scan_protocol.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL scan protocol: .*scan_en changed 8.000 ns after the shift-cycle boundary" $(NETSIM)/scan_protocol.log
+	@echo "scan check fails on the damaged copies and on scan_en pulsed mid shift cycle, as it must"
+	$(PYTHON) scripts/scan_shift.py push_lane --out $(NETSIM)
+	$(PYTHON) scripts/scan_shift.py fgp_array --out $(NETSIM)
 
 mbist-netlist:
 	mkdir -p build/netsim

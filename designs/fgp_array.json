@@ -76,6 +76,7 @@
       "tb/result_checker.sv",
       "tb/ring_master.sv",
       "tb/tap_master.sv",
+      "tb/scan_protocol.sv",
       "tb/models/fakeram7_256x32.v"
     ],
     "inc": [],

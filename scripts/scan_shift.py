@@ -1,5 +1,6 @@
 import argparse
 import csv
+import hashlib
 import os
 import random
 import re
@@ -151,17 +152,25 @@ def used_masters(modules):
 
 
 # SIMULATORS
-def build_and_run(simulator, build, top, sources, libraries, log_name, timeout, blocks=()):
+# A failed assertion or $error of the design or a bench, as each simulator prints it. Icarus
+# goes on after one, and Verilator stops with a nonzero code.
+ASSERTION = re.compile(r"^(?:\[\d+\] )?(?:ERROR: |FATAL: |%Error: |%Fatal: )")
+
+
+def assertion_lines(text):
+    return [line for line in text.splitlines() if ASSERTION.match(line) and "Verilog $stop" not in line]
+
+
+def build_and_run(simulator, build, top, sources, libraries, log_name, timeout, blocks=(), plusargs=(), run_folder=None):
     started = time.time()
     if simulator == "icarus":
         program = os.path.join(build, f"{top}.vvp")
         command = ["iverilog", "-g2012", "-o", program, "-s", top] + sources
         for library in libraries:
             command += ["-l", library]
-        run = ["vvp", "-n", program]
+        run = ["vvp", "-n", program] + list(plusargs)
     else:
         objects = os.path.join(build, "obj")
-        shutil.rmtree(objects, ignore_errors=True)
 
         # Each partition netlist is verilated once as a hierarchical block, which keeps the
         # top's build near that of two partitions.
@@ -169,7 +178,7 @@ def build_and_run(simulator, build, top, sources, libraries, log_name, timeout, 
         with open(settings, "w") as handle:
             handle.write("`verilator_config\n" + "".join(f'hier_block -module "{block}"\n' for block in blocks))
         # Unoptimized C++ builds several times faster and runs fast enough.
-        command = ["verilator", "--binary", "--timing", "-j", "4", "--threads", "1", "--x-assign", "unique",
+        command = ["verilator", "--binary", "--timing", "-j", os.environ.get("THREADS", "4"), "--threads", "1", "--x-assign", "unique",
                    "--x-initial", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-SPECIFYIGN",
                    "-Wno-TIMESCALEMOD", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                    "--top-module", top, "--Mdir", objects, "-o", top, settings] + sources
@@ -177,23 +186,41 @@ def build_and_run(simulator, build, top, sources, libraries, log_name, timeout, 
             command.append("--hierarchical")
         for library in libraries:
             command += ["-v", library]
-        run = [os.path.join(objects, top), "+verilator+seed+1", "+verilator+rand+reset+2"]
-    built = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
-    with open(os.path.join(build, f"{log_name}_build.log"), "w") as handle:
-        handle.write(" ".join(command) + "\n" + built.stdout + built.stderr)
-    if built.returncode != 0:
-        errors = [line for line in (built.stdout + built.stderr).splitlines() if "rror" in line]
-        raise Failure(f"{simulator} build failed: " + "; ".join(errors[:5]))
+        run = [os.path.join(objects, top), "+verilator+seed+1", "+verilator+rand+reset+2"] + list(plusargs)
+
+    # A Verilator build is kept while its command and the content of its files are unchanged,
+    # so that runs which differ only in plusargs share it.
+    stamp = hashlib.sha256(" ".join(command).encode())
+    for path in sources + libraries:
+        with open(os.path.join(ROOT, path), "rb") as handle:
+            stamp.update(handle.read())
+    stamp_file = os.path.join(build, "obj.sha256")
+    kept = (simulator == "verilator" and os.path.isfile(run[0]) and os.path.isfile(stamp_file)
+            and open(stamp_file).read() == stamp.hexdigest())
+    if not kept:
+        if simulator == "verilator":
+            shutil.rmtree(objects, ignore_errors=True)
+            if os.path.isfile(stamp_file):
+                os.remove(stamp_file)
+        built = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+        with open(os.path.join(build, f"{log_name}_build.log"), "w") as handle:
+            handle.write(" ".join(command) + "\n" + built.stdout + built.stderr)
+        if built.returncode != 0:
+            errors = [line for line in (built.stdout + built.stderr).splitlines() if "rror" in line]
+            raise Failure(f"{simulator} build failed: " + "; ".join(errors[:5]))
+        if simulator == "verilator":
+            with open(stamp_file, "w") as handle:
+                handle.write(stamp.hexdigest())
     build_seconds = time.time() - started
     try:
-        ran = subprocess.run(run, cwd=build, capture_output=True, text=True, timeout=timeout)
+        ran = subprocess.run(run, cwd=run_folder or build, capture_output=True, text=True, timeout=timeout)
     except subprocess.TimeoutExpired:
         raise Failure(f"simulation not finished after {timeout} s")
     with open(os.path.join(build, f"{log_name}_run.log"), "w") as handle:
         handle.write(ran.stdout + ran.stderr)
-    if ran.returncode != 0:
+    if ran.returncode != 0 and not assertion_lines(ran.stdout + ran.stderr):
         raise Failure(f"simulation ended with code {ran.returncode}: {(ran.stdout + ran.stderr)[-600:]}")
-    return ran.stdout, build_seconds, time.time() - started - build_seconds
+    return ran.stdout + ran.stderr, build_seconds, time.time() - started - build_seconds
 
 
 # CHAIN FILES
@@ -358,6 +385,12 @@ def trace_chains(module, chains, label):
 
 
 # BENCH
+PROTOCOL_CHECKER = os.path.join(ROOT, "tb/scan_protocol.sv")
+# Every eighth shift cycle is followed by a pause of two boundaries without a clock edge,
+# in which scan_out is sampled with scan_en low.
+PAUSE_EVERY = 8
+
+
 def port_declaration(name, port):
     direction, msb, lsb = port
     width = f"[{msb}:{lsb}] " if msb is not None else ""
@@ -365,20 +398,29 @@ def port_declaration(name, port):
 
 
 def bench_text(top, module, width, cycles, pattern_file):
-    quiet_high = {"rst_n", "ring_rst_n", "trst_n", "wrstn", "tms", "test_mode"}
+    quiet_high = {"tms", "test_mode"}
+    resets = [name for name in ("trst_n", "wrstn", "rst_n", "ring_rst_n") if name in module.ports]
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     for name in module.port_order:
         kind, size = port_declaration(name, module.ports[name])
         if name == "ring_clk":
             kind = "wire"
-        lines.append(f"  {kind} {size}{name};")
+        initial = " = 1'b1" if name in resets else ""
+        lines.append(f"  {kind} {size}{name}{initial};")
     lines += [
         "",
         f"  reg [{width - 1}:0] pattern [0:{cycles - 1}];",
         "  integer cycle;",
+        "  integer broken = -1;",
         "",
         f"  {top} dut (",
         ",\n".join(f"    .{name}({name})" for name in module.port_order),
+        "  );",
+        "",
+        "  scan_protocol u_protocol (",
+        "    .clk       (clk),",
+        "    .scan_en   (scan_en),",
+        "    .test_mode (test_mode)",
         "  );",
         "",
     ]
@@ -389,38 +431,76 @@ def bench_text(top, module, width, cycles, pattern_file):
     lines += ["  initial begin"]
     for name in module.port_order:
         direction, msb, lsb = module.ports[name]
-        if direction != "input" or name in ("ring_clk",):
+        if direction != "input" or name in ("ring_clk",) or name in resets:
             continue
         value = 1 if name in quiet_high else 0
         lines.append(f"    {name} = {value};")
-    lines += [f'    $readmemb("{pattern_file}", pattern);', "  end", ""]
+    lines += [f'    $readmemb("{pattern_file}", pattern);',
+              '    if (!$value$plusargs("break_protocol=%d", broken))',
+              "      broken = -1;",
+              "  end", ""]
+
+    # RESETS
+    # Each reset falls at time zero, after every process has started, so that the asynchronous
+    # clears see the edge. The TAP's reset (the wrapper's, in the partition) is released
+    # first, as at power-up, and the others before the first edge of clk.
+    if resets:
+        lines += ["  initial begin", "    #0;"]
+        lines += [f"    {name} = 1'b0;" for name in resets]
+        lines += ["    #1;"]
+        lines += [f"    {name} = 1'b1;" for name in resets if name in ("trst_n", "wrstn")]
+        lines += ["    #1;"]
+        lines += [f"    {name} = 1'b1;" for name in resets if name not in ("trst_n", "wrstn")]
+        lines += ["  end", ""]
 
     # CLOCK AND SHIFT
-    # scan_in changes 2 ns after the rising edge. scan_out is sampled 3 ns after the
-    # falling edge with scan_en high, and again 1 ns later with scan_en pulsed low while
-    # the clock is low, so no edge sees the pulse.
+    # Shift-cycle boundaries are the rising edges of clk, every 10 ns from 5 ns. scan_out is
+    # sampled at each boundary before its edge, scan_en changes 0.1 ns after a boundary, and
+    # scan_in 2 ns after it. The first edge with scan_en high is the boundary after its rise.
+    # In a pause the tester holds clk low for two boundaries: scan_en falls after the last
+    # edge, scan_out is sampled with it low at the next boundary, and it rises again there.
+    # +break_protocol=N pulses scan_en low in the middle of shift cycle N instead.
     half = PERIOD_NS // 2
     lines += [
         "  initial begin",
-        "    #5;",
+        f"    #{half};",
         f"    repeat ({CAPTURE_CYCLES}) begin",
-        f"      clk = 1; #{half};",
-        "      clk = 0; #3;",
+        "      u_protocol.strobe();",
         '      $display("CAPTURE %b", scan_out);',
-        f"      #{half - 3};",
+        "      clk = 1; #0.1;",
+        f"      #{half - 0.1} clk = 0; #{half};",
         "    end",
-        "    scan_en = 1;",
+        "    u_protocol.strobe();",
+        '    $display("CAPTURE %b", scan_out);',
+        "    #0.1 scan_en = 1;",
+        f"    #{PERIOD_NS - 0.1};",
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
-        "      clk = 1; #2;",
-        "      scan_in = pattern[cycle];",
-        f"      #{half - 2};",
-        "      clk = 0; #3;",
-        '      $write("SHIFT %b ", scan_out);',
-        "      scan_en = 0; #0.5;",
-        '      $display("%b", scan_out);',
-        "      #0.5 scan_en = 1;",
-        f"      #{half - 4};",
+        "      if (cycle > 0) begin",
+        "        u_protocol.strobe();",
+        '        $display("SHIFT %b", scan_out);',
+        "      end",
+        "      clk = 1;",
+        f"      if (cycle % {PAUSE_EVERY} == {PAUSE_EVERY - 1}) begin",
+        "        #0.1 scan_en = 0;",
+        "        #1.9 scan_in = pattern[cycle];",
+        f"        #{half - 2} clk = 0; #{half};",
+        "        u_protocol.strobe();",
+        '        $display("GATED %b", scan_out);',
+        "        #0.1 scan_en = 1;",
+        f"        #{PERIOD_NS - 0.1};",
+        "      end else if (cycle == broken) begin",
+        "        #2 scan_in = pattern[cycle];",
+        f"        #{half - 2} clk = 0; #3;",
+        "        scan_en = 0; #0.5 scan_en = 1;",
+        f"        #{half - 3.5};",
+        "      end else begin",
+        "        #2 scan_in = pattern[cycle];",
+        f"        #{half - 2} clk = 0; #{half};",
+        "      end",
         "    end",
+        "    u_protocol.strobe();",
+        '    $display("SHIFT %b", scan_out);',
+        '    $display("PROTOCOL %0d %0d %0d", u_protocol.errors, u_protocol.changes, u_protocol.samples);',
         '    $display("END");',
         "    $finish;",
         "  end",
@@ -459,22 +539,59 @@ def simulate(arguments, level, top_module, modules, expected, build):
         handle.write(bench_text(level, top_module, chain_count, cycles, pattern_file))
     netlists = [arguments.netlist] + ([arguments.partition_netlist] if arguments.partition_netlist else [])
     libraries = cell_wrappers(used_masters(modules), os.path.join(build, "cell_wrappers.v"), arguments.simulator)
+    plusargs = []
+    if arguments.break_protocol is not None:
+        if arguments.break_protocol >= cycles or arguments.break_protocol % PAUSE_EVERY == PAUSE_EVERY - 1:
+            raise Failure(f"shift cycle {arguments.break_protocol} is a pause or beyond the {cycles} cycles")
+        print(f"BREAK scan_en pulsed low for 0.5 ns in the middle of shift cycle {arguments.break_protocol}")
+        plusargs.append(f"+break_protocol={arguments.break_protocol}")
     output, build_seconds, run_seconds = build_and_run(arguments.simulator, build, "scan_shift_tb",
-                                                       [bench] + netlists + [MACRO_MODEL], libraries, "scan",
-                                                       arguments.timeout, ["push_lane"] if arguments.partition_netlist else [])
+                                                       [bench, PROTOCOL_CHECKER] + netlists + [MACRO_MODEL], libraries,
+                                                       "scan_broken" if plusargs else "scan", arguments.timeout,
+                                                       ["push_lane"] if arguments.partition_netlist else [], plusargs)
     print(f"{level}: {arguments.simulator} build {build_seconds:.0f} s, {cycles} shift cycles in {run_seconds:.0f} s")
 
-    captured = [line.split()[1] for line in output.splitlines() if line.startswith("CAPTURE")]
-    shifted = [line.split()[1:3] for line in output.splitlines() if line.startswith("SHIFT")]
-    if len(captured) != CAPTURE_CYCLES or len(shifted) != cycles or "END" not in output:
-        raise Failure(f"simulation printed {len(captured)} capture and {len(shifted)} shift samples, "
-                      f"expected {CAPTURE_CYCLES} and {cycles}")
+    # Each GATED sample is the chain end of the SHIFT sample that follows it, with scan_en low.
+    captured = []
+    shifted = []
+    paused = []
+    for line in output.splitlines():
+        words = line.split()
+        if words and words[0] == "CAPTURE":
+            captured.append(words[1])
+        elif words and words[0] == "SHIFT":
+            shifted.append(words[1])
+        elif words and words[0] == "GATED":
+            paused.append((words[1], len(shifted)))
+    protocol = [line.split()[1:] for line in output.splitlines() if line.startswith("PROTOCOL ")]
+    if (len(captured) != CAPTURE_CYCLES + 1 or len(shifted) != cycles or len(paused) != cycles // PAUSE_EVERY
+            or len(protocol) != 1 or "END" not in output):
+        raise Failure(f"simulation printed {len(captured)} capture, {len(shifted)} shift and {len(paused)} paused "
+                      f"samples, expected {CAPTURE_CYCLES + 1}, {cycles} and {cycles // PAUSE_EVERY}")
     misses = []
+    fired = assertion_lines(output)
+    if fired:
+        misses.append(f"{len(fired)} failed assertions or errors in the simulation, first: {fired[0].strip()}")
+        print(f"FAIL assertions: {len(fired)} in the simulation, first: {fired[0].strip()}")
+
+    # SCAN PROTOCOL
+    errors, changes, strobes = (int(value) for value in protocol[0])
+    violations = [line for line in output.splitlines() if line.startswith("SCAN PROTOCOL FAIL")]
+    expected_strobes = len(captured) + len(shifted) + len(paused)
+    if errors or strobes != expected_strobes:
+        first = violations[0][len("SCAN PROTOCOL FAIL "):] if violations else "none printed"
+        misses.append(f"scan protocol: {errors} violations in {changes} changes of scan_en and test_mode and "
+                      f"{strobes} scan_out samples ({expected_strobes} expected), first at {first}")
+        print(f"FAIL scan protocol: {errors} violations, first at {first}")
+    else:
+        print(f"PASS scan protocol: {changes} changes of scan_en and test_mode and {strobes} scan_out samples, "
+              f"all on shift-cycle boundaries 10 ns apart")
+
     for bit in range(chain_count):
         column = chain_count - 1 - bit
-        seen = "".join(sample[0][column] for sample in shifted)
-        gated = "".join(sample[1][column] for sample in shifted) + "".join(sample[column] for sample in captured)
-        held_high = sum(1 for sample in shifted if sample[0][column] == "1" and sample[1][column] == "0")
+        seen = "".join(sample[column] for sample in shifted)
+        gated = "".join(sample[column] for sample, index in paused) + "".join(sample[column] for sample in captured)
+        held_high = sum(1 for sample, index in paused if index < len(shifted) and shifted[index][column] == "1")
         flops = expected[bit]
         delay, inverted = measure_chain(sent[bit], seen, cycles - longest - 1)
         notes = []
@@ -492,7 +609,7 @@ def simulate(arguments, level, top_module, modules, expected, build):
         shown = "not seen" if delay is None else f"out after {delay} cycles{', inverted' if inverted else ''}"
         print(f"{'FAIL' if notes else 'PASS'} chain {bit:2d}: {flops:4d} flops listed, pattern {shown}, "
               f"scan_out low with scan_en low in {gated.count('0')} of {len(gated)} samples "
-              f"({held_high} with it high before)" + (f": {', '.join(notes)}" if notes else ""))
+              f"({held_high} with the chain end high)" + (f": {', '.join(notes)}" if notes else ""))
     return misses
 
 
@@ -549,9 +666,11 @@ def main():
     parser.add_argument("--simulator", choices=["icarus", "verilator"], default="verilator")
     parser.add_argument("--damage", choices=["skip", "lockup"], help="run on a damaged copy, which must fail")
     parser.add_argument("--damage-chain", type=int, default=1)
+    parser.add_argument("--break-protocol", type=int, metavar="CYCLE",
+                        help="pulse scan_en low in the middle of this shift cycle, which must fail")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=1800)
-    parser.add_argument("--out", help="build directory (default build/netsim/scan_LEVEL)")
+    parser.add_argument("--out", default="build/netsim", help="folder of the run's build folder scan_LEVEL")
     arguments = parser.parse_args()
 
     level = arguments.level
@@ -562,7 +681,8 @@ def main():
         arguments.partition_chains = arguments.partition_chains or "build/push_lane/"
     else:
         arguments.partition_netlist = None
-    build = os.path.abspath(arguments.out or f"build/netsim/scan_{level}" + (f"_{arguments.damage}" if arguments.damage else ""))
+    suffix = f"_{arguments.damage}" if arguments.damage else ""
+    build = os.path.abspath(os.path.join(arguments.out, f"scan_{level}{suffix}"))
     os.makedirs(build, exist_ok=True)
 
     try:

@@ -217,12 +217,18 @@ module fgp_array_tb;
     .tdo_en (tdo_en)
   );
 
+  scan_protocol u_scan_protocol (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .test_mode (test_mode)
+  );
+
   // ERRORS
   integer errors = 0;
   integer message_limit = 40;
 
   function automatic integer errors_total();
-    errors_total = errors + u_results.errors + u_ring.errors + u_tap.errors;
+    errors_total = errors + u_results.errors + u_ring.errors + u_tap.errors + u_scan_protocol.errors;
   endfunction
 
   task automatic fail(input string text);
@@ -1367,12 +1373,13 @@ module fgp_array_tb;
     run_case_mask("short", 8'hFF);
 
     // Test mode with scan off: every clock gate open and the reset synchronizers bypassed,
-    // the function unchanged. The mode changes only under reset.
+    // the function unchanged. The mode changes only under reset, at a shift-cycle boundary.
     random_phase();
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
     wait_cycles(4);
+    u_scan_protocol.next_boundary();
     test_mode = 1'b1;
     fork
       core_reset();
@@ -1388,6 +1395,7 @@ module fgp_array_tb;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
     wait_cycles(4);
+    u_scan_protocol.next_boundary();
     test_mode = 1'b0;
     fork
       core_reset();
