@@ -208,27 +208,34 @@ early-check:
 # must fail it first, so that a pass below means something.
 .PHONY: reset-xcheck reset-xcheck-netlist
 
-reset-xcheck:
-	mkdir -p build/reset_xcheck
-	$(PYTHON) scripts/reset_xcheck.py push_lane --fault tests/faults/slot_particle_reset.patch | tee build/reset_xcheck/fault.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL lane_busy" build/reset_xcheck/fault.log
-	@echo "reset check fails on the copy without the slot reset, as it must"
-	$(PYTHON) scripts/reset_xcheck.py push_lane fgp_array
+XCHECK ?= build/reset_xcheck
 
-# The netlist copy whose pin reset register feeds back its own output never leaves reset.
+reset-xcheck:
+	mkdir -p $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py push_lane --fault tests/faults/slot_particle_reset.patch --out $(XCHECK) | tee $(XCHECK)/fault.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL lane_busy" $(XCHECK)/fault.log
+	@echo "reset check fails on the copy without the slot reset, as it must"
+	$(PYTHON) scripts/reset_xcheck.py push_lane fgp_array --out $(XCHECK)
+
+# The netlist copy whose pin reset register feeds back its own output never leaves reset,
+# and the top netlist whose trst_n is never asserted never resets its TAP.
 reset-xcheck-netlist:
-	mkdir -p build/reset_xcheck
-	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --loop 'reset_pin$$_DFF_P_' | tee build/reset_xcheck/netlist_looped.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL lane_busy" build/reset_xcheck/netlist_looped.log
-	@echo "reset check fails on the netlist copy that never resets, as it must"
-	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v
-	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v
+	mkdir -p $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --loop 'reset_pin$$_DFF_P_' --out $(XCHECK) | tee $(XCHECK)/netlist_looped.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL lane_busy" $(XCHECK)/netlist_looped.log
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v --no-trst --out $(XCHECK) | tee $(XCHECK)/netlist_no_trst.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL result_out_tvalid" $(XCHECK)/netlist_no_trst.log
+	@echo "reset check fails on the netlist copy that never resets and on the top without trst_n, as it must"
+	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --out $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v --out $(XCHECK)
 
 # NETLIST SIMULATIONS
 # Scan shift and memory test on the final netlists. A partition copy with one
 # flop cut out of chain 1 and one with the first lockup of chain 0 bypassed
-# must fail the scan check, and MBIST must flag the one macro with a stuck bit,
-# before the clean runs count.
+# must fail the scan check, and so must a run with scan_en pulsed low in the
+# middle of a shift cycle. MBIST must flag the one macro with a stuck bit, and
+# the top bench on the RTL must fail on its assertions when trst_n is never
+# asserted, before the clean runs count.
 .PHONY: scan-shift mbist-netlist
 
 NETSIM ?= build/netsim
@@ -246,12 +253,16 @@ scan-shift:
 	$(PYTHON) scripts/scan_shift.py fgp_array --out $(NETSIM)
 
 mbist-netlist:
-	mkdir -p build/netsim
-	$(PYTHON) scripts/mbist_netlist.py top lane --stuck | tee build/netsim/mbist_stuck.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL top: .*(u_lane_6 macro 5)$$" build/netsim/mbist_stuck.log
-	grep -q "^FAIL push_lane alone: .*: macro 5$$" build/netsim/mbist_stuck.log
+	mkdir -p $(NETSIM)
+	$(PYTHON) scripts/mbist_netlist.py top lane --stuck --out $(NETSIM) | tee $(NETSIM)/mbist_stuck.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL top: .*(u_lane_6 macro 5)$$" $(NETSIM)/mbist_stuck.log
+	grep -q "^FAIL push_lane alone: .*: macro 5$$" $(NETSIM)/mbist_stuck.log
 	@echo "MBIST flags the macro with the stuck bit, as it must"
-	$(PYTHON) scripts/mbist_netlist.py top lane
+	$(PYTHON) scripts/mbist_netlist.py top --rtl --no-trst --out $(NETSIM) | tee $(NETSIM)/mbist_no_trst.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL top RTL, trst_n never asserted: .*failed assertions at rtl/top/lane_credits.v:42" $(NETSIM)/mbist_no_trst.log
+	@echo "the top bench fails on its assertions when trst_n is never asserted, as it must"
+	$(PYTHON) scripts/mbist_netlist.py top --rtl --out $(NETSIM)
+	$(PYTHON) scripts/mbist_netlist.py top lane --out $(NETSIM)
 
 # FLAT TIMING AND SKEW ACROSS THE LEVELS
 # A flat run without the SPEF of u_lane_5 must fail the annotation check, and a

@@ -14,19 +14,21 @@ MACRO_MODEL = "tb/models/fakeram7_256x32.v"
 RUN_CYCLES = 400
 
 # LEVELS
-# A reset is (clock, length, window): its length and its settling window count cycles of its
-# own clock. The window covers the synchronizer, the reset registers behind it and the output
+# A reset is (clock, length, window, after): its length and its settling window count cycles
+# of its own clock, and it is released only once the reset named by after has been. The window covers the synchronizer, the reset registers behind it and the output
 # register. At the top the core window is set by the result port, the deepest of them with
 # 2 synchronizer stages, 4 spine stages, 4 collector columns, the west register and the valid
 # register. In the partition the pin reset passes 2 registers before the output registers, and
-# the wrapper reset acts on the wrapper registers directly.
+# the wrapper reset acts on the wrapper registers directly. At the top the TAP's reset is
+# released before the core's, as at power-up: the spine stages that carry the partitions'
+# credits have no reset, so the wrappers must be in WS_BYPASS before the core leaves reset.
 LEVELS = {
     "fgp_array": {
         "clocks": {"clk": 1.25, "ring_clk": 10.0, "tck": 40.0},
         "resets": {
-            "rst_n": ("clk", 16, 12),
-            "ring_rst_n": ("ring_clk", 4, 3),
-            "trst_n": ("tck", 4, 3),
+            "rst_n": ("clk", 16, 12, "trst_n"),
+            "ring_rst_n": ("ring_clk", 4, 3, None),
+            "trst_n": ("tck", 4, 3, None),
         },
         "inputs": {
             "particle_in_tdata": 128,
@@ -65,8 +67,8 @@ LEVELS = {
     "push_lane": {
         "clocks": {"clk": 1.25, "wrck": 40.0},
         "resets": {
-            "rst_n": ("clk", 16, 3),
-            "wrstn": ("wrck", 4, 1),
+            "rst_n": ("clk", 16, 3, None),
+            "wrstn": ("wrck", 4, 1, None),
         },
         "inputs": {
             "lane_in_data": 64,
@@ -115,7 +117,7 @@ LEVELS = {
 }
 
 
-def bench_text(top, level):
+def bench_text(top, level, held_high=()):
     clocks = level["clocks"]
     resets = level["resets"]
     fastest = min(clocks, key=clocks.get)
@@ -128,15 +130,25 @@ def bench_text(top, level):
     lines.append("")
 
     # RESETS
-    # Each reset falls at time zero, so that the asynchronous clears see an edge, and rises on
-    # a falling edge of its clock after its minimum length.
-    for reset, (clock, length, window) in resets.items():
+    # Each reset falls at time zero, once every process has started, so that the asynchronous
+    # clears see the edge, and rises on a falling edge of its clock after its minimum length.
+    # A reset in held_high is never asserted and counts as released at time zero.
+    for reset in resets:
+        release = "0.0" if reset in held_high else "1.0e9"
+        lines += [f"  reg {reset} = 1'b1;", f"  realtime {reset}_release = {release};"]
+    lines.append("")
+    for reset, (clock, length, window, after) in resets.items():
+        if reset in held_high:
+            continue
         lines += [
-            f"  reg {reset};",
-            f"  realtime {reset}_release = 1.0e9;",
             "  initial begin",
+            "    #0;",
             f"    {reset} = 1'b0;",
             f"    repeat ({length}) @(posedge {clock});",
+        ]
+        if after:
+            lines.append(f"    wait ({after}_release < 1.0e9);")
+        lines += [
             f"    @(negedge {clock});",
             f"    {reset} = 1'b1;",
             f"    {reset}_release = $realtime;",
@@ -166,7 +178,7 @@ def bench_text(top, level):
     watched = {name: reset for name, reset in level["judged"].items()}
     watched.update({name: reset for name, (width, reset) in level["reported"].items()})
     for name, reset in watched.items():
-        clock, length, window = resets[reset]
+        clock, length, window, after = resets[reset]
         start = f"{reset}_release + {window * clocks[clock]}"
         lines += [
             f"  integer {name}_checked = 0;",
@@ -193,10 +205,15 @@ def bench_text(top, level):
         ]
 
     # END OF RUN
-    last = max(length * clocks[clock] for clock, length, window in resets.values())
-    lines += ["  initial begin", f"    #{last + (RUN_CYCLES + 2) * clocks[fastest]};"]
+    # The run lasts RUN_CYCLES of the fastest clock after the last release.
+    def release(reset):
+        clock, length, window, after = resets[reset]
+        own = length * clocks[clock]
+        return (max(own, release(after)) if after else own) + clocks[clock]
+
+    last = max(release(reset) for reset in resets)
+    lines += ["  initial begin", f"    #{last + RUN_CYCLES * clocks[fastest]};"]
     for name, reset in watched.items():
-        clock, length, window = resets[reset]
         lines.append(f'    $display("XCHECK {name} {reset} %0d %0d %0.3f %0.3f %b", {name}_checked, {name}_unknown, '
                      f"{name}_first, {reset}_release, {name});")
     if "tdo_en" in outputs:
@@ -233,12 +250,12 @@ def looped_copy(netlist, instance, build):
     return copy
 
 
-def run_level(top, files, build, netlists=False):
+def run_level(top, files, build, netlists=False, held_high=()):
     level = LEVELS[top]
     os.makedirs(build, exist_ok=True)
     bench = os.path.join(build, "reset_xcheck_tb.v")
     with open(bench, "w") as handle:
-        handle.write(bench_text(top, level))
+        handle.write(bench_text(top, level, held_high))
 
     # BUILD
     # The cell files are libraries, so only the cells in use are read. Icarus answers their
@@ -275,10 +292,9 @@ def run_level(top, files, build, netlists=False):
         handle.write(ran.stdout + ran.stderr)
     records = [line.split()[1:] for line in ran.stdout.splitlines() if line.startswith("XCHECK")]
     assertions = {}
-    for line in ran.stdout.splitlines():
-        if line.startswith("ERROR: "):
-            location = line.split()[1].rstrip(":")
-            assertions[location] = assertions.get(location, 0) + 1
+    for line in scan_shift.assertion_lines(ran.stdout + ran.stderr):
+        location = line.split(": ")[1].rstrip(":") if ": " in line else line
+        assertions[location] = assertions.get(location, 0) + 1
     if ran.returncode != 0 or len(records) < len(level["judged"]):
         print(ran.stdout[-3000:] + ran.stderr[-3000:])
         print(f"{top}: simulation failed")
@@ -295,7 +311,7 @@ def run_level(top, files, build, netlists=False):
         name, reset, checked, unknown, first, release, last = record
         checked = int(checked)
         unknown = int(unknown)
-        clock, length, window = level["resets"][reset]
+        clock, length, window, after = level["resets"][reset]
         start = float(release) + window * level["clocks"][clock]
         cycles = f"{checked} cycles from {start:.3f} ns ({reset} released at {float(release):.3f} ns, {window} {clock} cycles)"
         if name not in level["judged"]:
@@ -308,8 +324,10 @@ def run_level(top, files, build, netlists=False):
             print(f"FAIL {name}: unknown in {unknown} of {cycles}, first at {float(first):.3f} ns")
     if tdo_high is not None:
         print(f"DATA tdo_en high in {tdo_high} cycles, so tdo is not judged")
+    # Every failed assertion fails the run, each place counted once.
     for location, count in sorted(assertions.items()):
-        print(f"NOTE assertion at {location} failed {count} times")
+        failed += 1
+        print(f"FAIL assertion at {location}: failed {count} times")
     print(f"{top}: {passed} passed, {failed} failed")
     return failed
 
@@ -320,6 +338,9 @@ def main():
     parser.add_argument("--files", nargs="+", help="design files in place of the design description's, one level only")
     parser.add_argument("--fault", help="patch applied to a copy of one design file")
     parser.add_argument("--netlists", action="store_true", help="the files of --files are gate-level netlists")
+    parser.add_argument("--no-trst", action="store_true",
+                        help="the top's trst_n is never asserted and the core's reset does not wait for it")
+    parser.add_argument("--out", default="build/reset_xcheck", help="folder of the levels' build folders")
     parser.add_argument("--loop", metavar="INSTANCE",
                         help="feeds this register's QN to its D in a copy of the first netlist, so that it keeps "
                              "its unknown power-up value")
@@ -333,7 +354,7 @@ def main():
 
     failed = 0
     for top in arguments.levels:
-        build = os.path.join(ROOT, "build/reset_xcheck", top + ("-netlist" if arguments.netlists else ""))
+        build = os.path.join(ROOT, arguments.out, top + ("-netlist" if arguments.netlists else ""))
         files = arguments.files
         if not files:
             with open(os.path.join(ROOT, "designs", f"{top}.json")) as handle:
@@ -350,7 +371,15 @@ def main():
                 sys.exit(2)
             files = [copy if name == target else name for name in files]
             print(f"{top}: {target} replaced by a copy with {arguments.fault}")
-        result = run_level(top, files, build, arguments.netlists)
+        held_high = []
+        if arguments.no_trst:
+            if "trst_n" not in LEVELS[top]["resets"]:
+                print(f"{top} has no trst_n")
+                sys.exit(2)
+            build += "-no_trst"
+            held_high = ["trst_n"]
+            print(f"{top}: trst_n never asserted, and rst_n released after its own length alone")
+        result = run_level(top, files, build, arguments.netlists, held_high)
         if result is None:
             sys.exit(2)
         failed += result

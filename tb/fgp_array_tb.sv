@@ -605,12 +605,15 @@ module fgp_array_tb;
 
   // START
   task automatic power_up();
-    // The reset pins fall 1 ps into the run, because a netlist from random
-    // registers needs that edge to clear the synchronizers asynchronously.
+    // The reset pins fall at time zero, once every process has started, because a netlist
+    // from random registers needs that edge to clear the synchronizers asynchronously. The
+    // TAP's reset is released first, as at power-up: the spine stages that carry the
+    // partitions' credits have no reset, so the wrappers must be in WS_BYPASS before the
+    // core leaves its reset.
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     trst_n = 1'b1;
-    #0.001;
+    #0;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     trst_n = 1'b0;
@@ -618,6 +621,8 @@ module fgp_array_tb;
     fork
       begin
         repeat (CORE_RESET_CYCLES + 4) @(posedge clk);
+        wait (trst_n);
+        @(posedge clk);
         #(period_ns * release_fraction);
         rst_n = 1'b1;
       end
@@ -1118,11 +1123,20 @@ module fgp_array_tb;
     watchdog_us = 400.0;
     masks = '{8'h3C, 8'hC3, 8'h5A, 8'hA5};
 
-    // random start
+    // random start of the core and the ring, with the TAP reset at power-up
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
     trst_n = 1'b1;
-    noise($urandom_range(400, 100));
+    #0;
+    trst_n = 1'b0;
+    fork
+      noise($urandom_range(400, 100));
+      begin
+        repeat (TAP_RESET_CYCLES + 1) @(posedge tck);
+        #(tck_period_ns * release_fraction);
+        trst_n = 1'b1;
+      end
+    join
     random_phase();
     all_resets("short");
     wait_results("short after all resets");

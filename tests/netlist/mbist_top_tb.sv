@@ -33,9 +33,9 @@ module mbist_top_tb;
     cycle <= cycle + 1;
 
   // DEVICE
-  reg          rst_n = 1'b0;
-  reg          ring_rst_n = 1'b0;
-  reg          trst_n = 1'b0;
+  reg          rst_n = 1'b1;
+  reg          ring_rst_n = 1'b1;
+  reg          trst_n = 1'b1;
   wire [7:0]   ring_in_data;
   wire         ring_in_valid;
   wire [7:0]   ring_out_data;
@@ -117,13 +117,38 @@ module mbist_top_tb;
     $display("ERROR %0t ns cycle %0d %s", $time, cycle, text);
   endtask
 
+  // RESETS
+  // Every reset falls at time zero, once every process has started, so that the asynchronous
+  // clears see the edge. The TAP's reset is released first, as at power-up: the spine stages
+  // that carry the partitions' credits have no reset, so the wrappers must be in WS_BYPASS,
+  // and the credits known, before the core leaves its reset. +no_trst leaves trst_n high
+  // throughout and ends the run 400 clk cycles after the core's reset.
+  reg no_trst = 1'b0;
+
   initial begin
+    no_trst = $test$plusargs("no_trst");
+    #0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    if (!no_trst)
+      trst_n = 1'b0;
+  end
+
+  initial begin
+    #0;
+    if (!no_trst) begin
+      repeat (4) @(posedge tck);
+      #12 trst_n = 1'b1;
+    end
     repeat (20) @(posedge clk);
     #0.3 rst_n = 1'b1;
     repeat (2) @(posedge ring_clk);
     #3 ring_rst_n = 1'b1;
-    repeat (2) @(posedge tck);
-    #12 trst_n = 1'b1;
+    if (no_trst) begin
+      repeat (400) @(posedge clk);
+      $display("BENCH_ERRORS %0d", errors);
+      $finish;
+    end
     u_tap.idle(6);
 
     // IDCODE after Test-Logic-Reset

@@ -23,9 +23,18 @@ module fgp_array_smoke_tb;
     cycle <= cycle + 1;
 
   // DEVICE
-  reg          rst_n = 1'b0;
-  reg          ring_rst_n = 1'b0;
-  reg          trst_n = 1'b0;
+  reg          rst_n = 1'b1;
+  reg          ring_rst_n = 1'b1;
+  reg          trst_n = 1'b1;
+
+  // The resets fall at time zero, once every process has started, so that the asynchronous
+  // clears see the edge.
+  initial begin
+    #0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+  end
   reg  [7:0]   ring_in_data = 8'd0;
   reg          ring_in_valid = 1'b0;
   reg          tms = 1'b1;
@@ -366,9 +375,11 @@ module fgp_array_smoke_tb;
       $display("ERROR a port is ready or valid in reset");
       errors = errors + 1;
     end
+    // The TAP's reset is released first, as at power-up, so that the wrappers are in
+    // WS_BYPASS before the core leaves its reset.
+    @(negedge tck) trst_n = 1'b1;
     @(negedge clk) rst_n = 1'b1;
     @(negedge ring_clk) ring_rst_n = 1'b1;
-    @(negedge tck) trst_n = 1'b1;
     repeat (4) @(posedge tck);
     if (^{particle_in_tready, tile_in_tready, result_out_tvalid, ring_out_valid, tdo, tdo_en} === 1'bx) begin
       $display("ERROR a control output is unknown after reset");

@@ -210,11 +210,13 @@ def main():
             print("%s: build failed, see %s" % (name, arguments.build))
             failed += 1
             continue
-        output = subprocess.run([binary] + plusargs, capture_output=True, text=True).stdout
+        # Verilator stops with a nonzero code on a failed assertion, and prints it on either stream.
+        ran = subprocess.run([binary] + plusargs, capture_output=True, text=True)
+        output = ran.stdout + ran.stderr
         for line in output.splitlines():
             if line.startswith("push_") or "%Error" in line or "ERROR" in line:
                 print(line)
-        if re.search(marker + r" PASS", output) and "%Error" not in output:
+        if ran.returncode == 0 and re.search(marker + r" PASS", output) and "%Error" not in output:
             passed += 1
         else:
             failed += 1

@@ -15,4 +15,6 @@ if [ -n "$RESETS" ]; then
 fi
 vvp -n $out/fgp_array_smoke.vvp +case=${CASE:-tests/cases/short} +mbist +fault $extra > $out/smoke.log
 grep -E "ERROR|FIGURE|PASS|FAIL" $out/smoke.log
+# A failed assertion of the RTL (Icarus prints ERROR: and goes on) fails the run.
+! grep -q "^ERROR: \|^FATAL: " $out/smoke.log
 grep -q "SMOKE PASS" $out/smoke.log
