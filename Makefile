@@ -154,9 +154,9 @@ clean:
 # TESTS AND MODELS
 SIGNOFF = signoff run -j $(THREADS)
 
-.PHONY: test model-check unit-check bench-check coverage-check mutants-check flow-check early-check
+.PHONY: test model-check unit-check bench-check idle-enables coverage-check mutants-check flow-check early-check
 
-test: model-check unit-check reset-xcheck bench-check coverage-check mutants-check flow-check early-check
+test: model-check unit-check reset-xcheck bench-check idle-enables coverage-check mutants-check flow-check early-check
 	@echo "make test: all steps passed"
 
 # The generated cases must equal what the model writes now.
@@ -228,6 +228,23 @@ reset-xcheck-netlist:
 	@echo "reset check fails on the netlist copy that never resets and on the top without trst_n, as it must"
 	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --out $(XCHECK)
 	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v --out $(XCHECK)
+
+# Clock gates and SRAM reads off while the array is idle, in the top bench on the RTL
+# with IDLE_ENABLES. Each sign-off mutant that only keeps a gate or reads on must fail it
+# first, in a copy of the RTL under $(IDLE).
+
+IDLE ?= build/idle_enables
+
+idle-enables:
+	mkdir -p $(IDLE)
+	! $(PYTHON) scripts/idle_enables.py --mutant 14 --out $(IDLE) > $(IDLE)/mutant_14.log 2>&1
+	grep -q "^FAIL mutant 14 .*clock gate u_gate_mbist enabled" $(IDLE)/mutant_14.log
+	! $(PYTHON) scripts/idle_enables.py --mutant 104 --out $(IDLE) > $(IDLE)/mutant_104.log 2>&1
+	grep -q "^FAIL mutant 104 .*SRAM u_lane_2.u_cache.u_bank_._a read" $(IDLE)/mutant_104.log
+	! $(PYTHON) scripts/idle_enables.py --mutant 108 --out $(IDLE) > $(IDLE)/mutant_108.log 2>&1
+	grep -q "^FAIL mutant 108 .*clock gate u_lane_6.u_\(root\|output\)_gate enabled" $(IDLE)/mutant_108.log
+	@echo "idle check fails on mutants 14, 104 and 108, as it must"
+	$(PYTHON) scripts/idle_enables.py --out $(IDLE)
 
 # NETLIST SIMULATIONS
 # Scan shift and memory test on the final netlists. A partition copy with one

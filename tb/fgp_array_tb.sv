@@ -251,6 +251,107 @@ module fgp_array_tb;
     forever #1000;
   endtask
 
+  // WRAPPER DRIVE
+  // Set while some partition's wrapper is in WS_EXTEST or WS_INTEST, where the boundary
+  // register drives the core's side of its ports.
+  reg wrapper_drives = 1'b0;
+
+  always @(negedge trst_n)
+    wrapper_drives = 1'b0;
+
+  // MBIST WORK
+  // Set from a start through the TAP until MBIST_STATUS reads done or refused.
+  reg bist_work = 1'b0;
+
+`ifdef IDLE_ENABLES
+  // IDLE ENABLES
+  // Every clock gate's enable and every SRAM read is off while its unit holds no work. The
+  // array holds none once its streams, results, ring frames, resets, MBIST and wrappers have
+  // been quiet for IDLE_CYCLES. That covers the last tile write, marker and credit, and a
+  // configuration change taken from the ring, which the core applies once drained for 32
+  // cycles and which holds the loader for up to 31 more. The sign-off's bench may not reach
+  // inside dut, and its mutant and gate-level runs have no such hierarchy, so this check is
+  // built only with IDLE_ENABLES defined (make idle-enables).
+  localparam integer IDLE_CYCLES = 128;
+  localparam integer LANE_UNITS = 6;
+  localparam integer TOP_GATES = 8;
+  localparam integer GATES = TOP_GATES + 8 * LANE_UNITS;
+
+  `define LANE_GATES(k) {dut.u_lane_``k.u_output_gate.enable, dut.u_lane_``k.u_push_gate.enable, \
+                         dut.u_lane_``k.u_mac_gate.enable, dut.u_lane_``k.u_cache_gate.enable, \
+                         dut.u_lane_``k.u_weight_gate.enable, dut.u_lane_``k.u_root_gate.enable}
+  `define BANK_READ(k, bank) (dut.u_lane_``k.u_cache.bank.u_ram.ce_in && !dut.u_lane_``k.u_cache.bank.u_ram.we_in)
+  `define LANE_READS(k) {`BANK_READ(k, u_bank_3_b), `BANK_READ(k, u_bank_3_a), `BANK_READ(k, u_bank_2_b), \
+                         `BANK_READ(k, u_bank_2_a), `BANK_READ(k, u_bank_1_b), `BANK_READ(k, u_bank_1_a), \
+                         `BANK_READ(k, u_bank_0_b), `BANK_READ(k, u_bank_0_a)}
+
+  wire [GATES-1:0] gate_enables = {
+    `LANE_GATES(7), `LANE_GATES(6), `LANE_GATES(5), `LANE_GATES(4),
+    `LANE_GATES(3), `LANE_GATES(2), `LANE_GATES(1), `LANE_GATES(0),
+    dut.g_column_gate[3].u_gate_collector.enable, dut.g_column_gate[2].u_gate_collector.enable,
+    dut.g_column_gate[1].u_gate_collector.enable, dut.g_column_gate[0].u_gate_collector.enable,
+    dut.u_gate_collector_west.enable, dut.u_gate_mbist.enable, dut.u_gate_distributor.enable,
+    dut.u_gate_loader.enable
+  };
+
+  wire [63:0] sram_reads = {
+    `LANE_READS(7), `LANE_READS(6), `LANE_READS(5), `LANE_READS(4),
+    `LANE_READS(3), `LANE_READS(2), `LANE_READS(1), `LANE_READS(0)
+  };
+
+  function automatic string gate_name(input integer index);
+    string top_names [0:TOP_GATES-1] = '{"u_gate_loader", "u_gate_distributor", "u_gate_mbist",
+                                         "u_gate_collector_west", "g_column_gate[0].u_gate_collector",
+                                         "g_column_gate[1].u_gate_collector", "g_column_gate[2].u_gate_collector",
+                                         "g_column_gate[3].u_gate_collector"};
+    string unit_names [0:LANE_UNITS-1] = '{"u_root_gate", "u_weight_gate", "u_cache_gate", "u_mac_gate",
+                                          "u_push_gate", "u_output_gate"};
+    if (index < TOP_GATES)
+      gate_name = top_names[index];
+    else
+      gate_name = $sformatf("u_lane_%0d.%s", (index - TOP_GATES) / LANE_UNITS,
+                            unit_names[(index - TOP_GATES) % LANE_UNITS]);
+  endfunction
+
+  function automatic string sram_name(input integer index);
+    sram_name = $sformatf("u_lane_%0d.u_cache.u_bank_%0d_%s", index / 8, (index % 8) / 2, index % 2 ? "b" : "a");
+  endfunction
+
+  integer          quiet_cycles = 0;
+  integer          idle_checks = 0;
+  reg [GATES-1:0]  gates_reported = '0;
+  reg [63:0]       reads_reported = '0;
+
+  always @(posedge clk)
+    if (!judging || !rst_n || !ring_rst_n || test_mode || bist_work || wrapper_drives || particle_in_tvalid || tile_in_tvalid
+        || result_out_tvalid || ring_in_valid || u_results.outstanding != 0)
+      quiet_cycles <= 0;
+    else
+      quiet_cycles <= quiet_cycles + 1;
+
+  // Judged between edges, once a signal in each quiet stretch.
+  always @(negedge clk)
+    if (quiet_cycles < IDLE_CYCLES) begin
+      gates_reported <= '0;
+      reads_reported <= '0;
+    end else begin
+      idle_checks = idle_checks + 1;
+      for (int i = 0; i < GATES; i++)
+        if (gate_enables[i] !== 1'b0 && !gates_reported[i]) begin
+          fail($sformatf("idle: clock gate %s enabled after %0d quiet cycles", gate_name(i), quiet_cycles));
+          gates_reported[i] <= 1'b1;
+        end
+      for (int i = 0; i < 64; i++)
+        if (sram_reads[i] !== 1'b0 && !reads_reported[i]) begin
+          fail($sformatf("idle: SRAM %s read after %0d quiet cycles", sram_name(i), quiet_cycles));
+          reads_reported[i] <= 1'b1;
+        end
+    end
+
+  final
+    $display("idle enables: judged in %0d cycles", idle_checks);
+`endif
+
   // WATCHDOG
   real watchdog_us = 0.0;
 
@@ -1455,6 +1556,10 @@ module fgp_array_tb;
     u_tap.shift_dr({value, value}, 48, out);
     if (out[47:24] !== value)
       fail($sformatf("WIR chain passes %h for %h", out[47:24], value));
+    wrapper_drives = 1'b0;
+    for (int i = 0; i < 8; i++)
+      if (value[3 * i +: 3] == WS_EXTEST || value[3 * i +: 3] == WS_INTEST)
+        wrapper_drives = 1'b1;
   endtask
 
   // Length of the selected data register, found by where a marker comes out, and the bits
@@ -1504,6 +1609,7 @@ module fgp_array_tb;
   task automatic mbist_start();
     bit [SCAN_LIMIT-1:0] out;
     bit [3:0] captured;
+    bist_work = 1'b1;
     u_tap.shift_ir(IR_MBIST_CONTROL, captured);
     u_tap.shift_dr({{(SCAN_LIMIT-1){1'b0}}, 1'b1}, 1, out);
   endtask
@@ -1512,6 +1618,8 @@ module fgp_array_tb;
     bit [SCAN_LIMIT-1:0] out;
     u_tap.shift_dr('0, 67, out);
     status = out[66:0];
+    if (!status[0] && (status[1] || status[2]))
+      bist_work = 1'b0;
   endtask
 
   // Polls MBIST_STATUS until done. Returns the clk cycles from the start's Update-DR.
