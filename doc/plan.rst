@@ -850,10 +850,24 @@ partition is tested where it stands.
        stopped, WS_BYPASS restored by Test-Logic-Reset), MBIST through the TAP,
        refused during traffic
 
+Every run starts with ``trst_n`` asserted at time zero and released before
+``rst_n``, as at power-up, because the spine stages that carry the
+partitions' credits have no reset and need the wrappers in WS_BYPASS before
+the core leaves its reset. A failed assertion of the RTL fails the run in
+every bench and script. The bench checks the scan protocol that the flow's
+timing assumes: ``scan_en`` and ``test_mode`` change only within 0.5 ns
+after a shift-cycle boundary, eight ``clk`` cycles apart, and ``scan_out`` is
+sampled only there. Built with ``IDLE_ENABLES``, it also checks that every
+clock gate's enable and every SRAM read is low once the array has been idle
+for 128 cycles, which the sign-off's bench rules leave out because the
+check reads inside the design.
+
 Unit benches cover the FMA (42,052 vectors), the push unit (800 particles
 with overlapping starts) and the partition alone at 2, 3 and 4 lanes. A
 project script checks the push schedule's dependencies and its reservation
-table at every allowed offset for both column rates.
+table at every allowed offset for both column rates. The scan shift run on
+the final netlists judges the same scan protocol, and the MBIST top bench
+also runs on the RTL in four-state simulation.
 
 RTL freeze
 ~~~~~~~~~~

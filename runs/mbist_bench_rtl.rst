@@ -66,18 +66,64 @@ A copy of the bench in which ``trst_n`` starts at 1 and falls at 0.05 ns gave
 known credit pulses and counters throughout, no assertion failure, and the
 same result (5,920 cycles, fail flags 0).
 
-What it leaves
---------------
+What it left, and the fix
+-------------------------
 
 On silicon the synchronizer is held clear while ``trst_n`` is low, so
 ``wrstn`` is low from power-up, as the plan states under IEEE 1500 wrapper.
-The failure is one of the bench and of the edge-triggered model of an
-asynchronous clear that is low from time 0. The credit counters still rely
-on it: the spine stages that carry ``lane_in_credit`` have no reset, so every
-partition's credit output must be known and low for the depth of those stages
-(up to 4 cycles) before the core's reset ends. That holds whenever ``trst_n``
-is asserted at power-up, or the TAP is in Test-Logic-Reset, before ``rst_n``
-is released. We changed neither the RTL nor the bench.
+The credit counters rely on it: the spine stages that carry
+``lane_in_credit`` have no reset, so every partition's credit output must be
+known and low for the depth of those stages (up to 4 cycles) before the
+core's reset ends. That holds whenever ``trst_n`` is asserted at power-up,
+or the TAP is in Test-Logic-Reset, before ``rst_n`` is released. The RTL
+stays as it is. The benches now give the TAP that power-up reset, and no
+failed assertion passes a run.
+
+- Every bench drives ``trst_n`` high only for the initialization at time
+  zero and low from the end of that time step (``#0``), once every process
+  waits, so that the asynchronous clears see a falling edge in Icarus and in
+  Verilator alike. ``trst_n`` is released after 4 ``tck`` cycles, before
+  ``rst_n``: in ``tests/netlist/mbist_top_tb.sv``, in the top bench's
+  power-up and its random start (``test=reset_all``), in the smoke bench and
+  in the benches that ``scripts/reset_xcheck.py`` and
+  ``scripts/scan_shift.py`` write. The other resets fall at time zero in
+  the same way.
+- ``scripts/mbist_netlist.py``, ``scripts/scan_shift.py`` and
+  ``scripts/reset_xcheck.py`` fail a run on any line in which Icarus or
+  Verilator reports a failed assertion or an ``$error`` (``ERROR:``,
+  ``FATAL:``, ``%Error:``, ``%Fatal:``). Icarus goes on after one, and
+  Verilator stops with a nonzero code, which the scripts now read as a
+  failed run rather than one that could not run. The smoke bench's script
+  and the push unit test fail on the same lines, and the partition's unit
+  script already did.
+- ``mbist_netlist.py top --rtl`` runs the MBIST top bench on the design
+  description's RTL in Icarus, and ``--no-trst`` leaves ``trst_n`` high
+  throughout and ends the run 400 ``clk`` cycles after the core's reset.
+  ``make mbist-netlist`` requires that run to fail on ``lane_credits``
+  before the RTL and netlist runs count.
+
+.. list-table:: MBIST top bench on the RTL, Icarus
+   :header-rows: 1
+
+   * - Stimulus
+     - Failed assertions
+     - Result
+   * - ``trst_n`` low from time 0 without an edge, released after ``rst_n`` (before)
+     - 12, all ``rtl/top/lane_credits.v:42``
+     - passed (5,920 cycles, fail flags 0)
+   * - ``trst_n`` falls at time 0, released before ``rst_n`` (now)
+     - 0
+     - ``PASS top RTL: icarus build 9 s, run 9 s, done seen 5920 clk cycles after the start, fail flags 0000000000000000``
+   * - ``trst_n`` never asserted (``--no-trst``)
+     - 11,435 at 5 places
+     - fails, as it must
+
+The negative run printed::
+
+   FAIL top RTL, trst_n never asserted: icarus build 8 s, run 4 s: 3236 failed assertions at rtl/lane/output_port.v:92, 516 failed assertions at rtl/top/lane_credits.v:42, 4426 failed assertions at rtl/top/result_fifo.v:62, 1652 failed assertions at rtl/top/result_fifo.v:63, 1605 failed assertions at rtl/top/result_merge.v:215
+
+The old bench was run again for the first row, from the previous commit's
+copy, by hand with ``iverilog -g2012`` on the same files.
 
 Four-state run on the final netlists
 ------------------------------------
@@ -92,4 +138,7 @@ The bench compares every ring read of the status register and the IDCODE
 with ``!==``, so an unknown response would have counted as a bench error,
 and it counted none. An earlier four-state run of the top netlist, whose
 record was not kept, had left the ring response unknown. We did not see that
-again, and its cause was not traced.
+again. What is known of it is in ``runs/reset_xcheck.rst``.
+
+The smoke bench (``tests/unit/run_fgp_array_smoke.sh``) and the push unit
+test were changed in the same way but not run here.

@@ -304,3 +304,67 @@ A probe copy with that register's D pin tied to 1 instead, so that the
 partition is never reset, passed all 7 outputs, with ``lane_busy`` ending at
 1 and ``tile_buffer_free`` at 0. The check finds outputs left unknown, and a
 reset whose absence leaves known but wrong values passes it.
+
+Power-up order and assertions
+-----------------------------
+
+The bench's resets now start high and fall at time zero once every process
+waits (``#0``), so that the asynchronous clears see an edge rather than an
+unknown turning to 0 in a race. At the top ``trst_n`` is released first
+(160 ns) and ``rst_n`` at the next falling edge of ``clk`` after both its own
+16 cycles and that release (161.25 ns), as at power-up, since the spine
+stages that carry the partitions' credits have no reset. Every failed
+assertion now fails the run, each place counted once, where it was a note
+before. ``--no-trst`` leaves ``trst_n`` high throughout, with ``rst_n``
+released after its own length.
+
+``make reset-xcheck`` (8 s) gave ``push_lane: 7 passed, 0 failed`` and
+``fgp_array: 5 passed, 0 failed``, the top's ``clk`` outputs judged from
+176.25 ns in 420 cycles, and the fault copy still failed on ``lane_busy``.
+On the RTL, ``--no-trst`` fails on ``result_out_tvalid`` (unknown in 530 of
+533 cycles from 38.75 ns) and on five assertion places, among them
+``rtl/top/lane_credits.v:42`` (4,328 times).
+
+``make reset-xcheck-netlist XCHECK=build/h_bench/reset_xcheck`` (Icarus,
+one thread) now also requires the top netlist without ``trst_n`` to fail on
+``result_out_tvalid``, so that the top has a run with an unknown control
+output, as the partition has with its looped copy. It printed::
+
+   FAIL particle_in_tready: unknown in 496 of 533 cycles from 35.000 ns (rst_n released at 20.000 ns, 12 clk cycles), first at 81.250 ns
+   FAIL tile_in_tready: unknown in 496 of 533 cycles from 35.000 ns (rst_n released at 20.000 ns, 12 clk cycles), first at 81.250 ns
+   FAIL result_out_tvalid: unknown in 530 of 533 cycles from 35.000 ns (rst_n released at 20.000 ns, 12 clk cycles), first at 38.750 ns
+   PASS ring_out_valid: known in all 505 cycles from 70.000 ns (ring_rst_n released at 40.000 ns, 3 ring_clk cycles), ends at 0
+   FAIL tdo_en: unknown in 465 of 465 cycles from 120.000 ns (trst_n released at 0.000 ns, 3 tck cycles), first at 120.000 ns
+   fgp_array: 1 passed, 4 failed
+
+The looped partition copy failed 6 of 7 as before, and the netlists
+themselves gave ``push_lane: 7 passed, 0 failed`` and
+``fgp_array: 5 passed, 0 failed`` with the top's ``clk`` outputs judged
+from 176.25 ns. The whole target took 7 minutes 18 seconds.
+
+The unknown ring response
+-------------------------
+
+An earlier four-state run of the top netlist left the ring response unknown.
+It was a run of the MBIST top bench on the first top netlists, made before
+the RTL freeze changed the stream buffer and the order of the chains, and
+neither that netlist nor its log was kept, so it cannot be run again. What
+is known:
+
+- This check sends no ring frame, so it sees no ring response. It judges
+  ``ring_out_valid``, and ``ring_out_data`` stays known in every run above,
+  the top netlist without ``trst_n`` included.
+- On the seventh pass's netlists the MBIST top bench in Icarus, with the old
+  stimulus, read every ring response known (``runs/mbist_bench_rtl.rst``).
+- A ring read of STATUS returns the drained flag, which the credit counters
+  and the collector's counts feed. With ``trst_n`` not asserted before the
+  core leaves reset, the top netlist above leaves those counts, both readies
+  and ``result_out_tvalid`` unknown, so a STATUS read would return unknown
+  bits. The old MBIST bench released ``trst_n`` after ``rst_n``, with no edge
+  at time zero. That is a likely cause, but it was not reproduced on a
+  netlist.
+
+We spent under an hour on it and did not trace it further. Every bench now
+resets the TAP first, and the MBIST bench counts an unknown ring response as
+an error.
+

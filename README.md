@@ -51,7 +51,7 @@ The project's own checks ran on those two databases.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/push_lane_signoff.txt` |
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% (194.4 x 97.2 um) | `make utilization-check` |
-| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the seventh pass's netlists | placement stage, `make scan-shift` |
+| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the seventh pass's netlists, with `scan_en` changed and `scan_out` sampled only on 10 ns shift-cycle boundaries | placement stage, `make scan-shift`, `runs/scan_protocol.rst` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/fgp_array_signoff.txt` |
 | Top setup, every mode | met | met at every corner in every mode (sign-off `slack`: setup +11.1 ps; flow final +10.3 ps at SS) | sign-off `slack` |
 | Top hold, every mode | met | met in every mode (sign-off `slack`: hold +2.2 ps; flow final +3.3 ps at FF) | sign-off `slack` |
@@ -61,7 +61,8 @@ The project's own checks ran on those two databases.
 | SLVT share | at most 35% of cells | 8.1% (partition), 4.9% (top), 7.9% (array) | `make slvt-check` |
 | Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.7%, reported and not judged | `make idle-power-check` |
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
-| MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
+| MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged; on the RTL in Icarus 5,920 cycles with no failed assertion | `make mbist-netlist`, `runs/mbist_bench_rtl.rst` |
+| Idle clock gates and SRAM reads | off when idle | all 12 bench runs pass with the check; sign-off mutants 14, 104 and 108 each fail it | `make idle-enables`, `runs/idle_enables.rst` |
 | Flat timing across the levels | met | met in every mode: setup +7.0 ps (capture, SS), hold +2.2 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
 | Port-register skew across the levels | 30 ps a pair | 8,362 of 13,329 pairs beyond at SS, worst -228.1 ps (fifth pass: 6,712 of 11,442, worst -208.0 ps); FF not run, since the target stops at the first corner that fails | `make port-skew` (open), `runs/port_skew_SS.txt` |
 | Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels, and on the seventh pass's final netlists (partition 7 of 7 outputs, top 5 of 5) | `make reset-xcheck`, `make reset-xcheck-netlist`, `runs/reset_xcheck.rst` |
@@ -132,7 +133,9 @@ Weaknesses that we found and list:
 
 - The flow's SDC times func with `scan_en` and `test_mode` free and a
   multicycle of 8 from them and to `scan_out`. It rests on the test protocol
-  (these pins change only between 10 ns shift cycles) and has no assertion.
+  (these pins change only at 10 ns shift-cycle boundaries). The benches now
+  check their own stimulus against it (`runs/scan_protocol.rst`), but
+  nothing holds a tester's program to it.
 - Sign-off's modes hold every wrapper in WS_BYPASS, so the boundary
   register's paths are timed and repaired by the flow alone, not signed off.
 - In flat timing the port budgets count from the mean clock arrival at the
@@ -158,20 +161,25 @@ Weaknesses that we found and list:
   pins of the collectors' clock gates as port registers.
 - Surviving mutants with no test: at the partition, one that is equivalent
   (bit 0 of a `>= 2` compare on three bits); at the top, one unreachable
-  leading-zero bit (the sums stay below 2^39), one equivalent MAC buffer
-  enable, and three that only keep clock gates or SRAM reads on.
-- The netlist MBIST bench, run on the RTL in Icarus, fails 12 `lane_credits`
-  assertions right after reset and still passes. Its `trst_n` starts low with
-  no falling edge, so the TAP's reset synchronizer, the wrappers and the
-  partitions' outputs stay unknown until the first `tck` edge, after the
-  core's reset. The credit counters then take unknown pulses from the spine
-  stages, which have no reset (`runs/mbist_bench_rtl.rst`). With a falling
-  edge on `trst_n` no assertion fails. On silicon the counters rely on
-  `trst_n`, or Test-Logic-Reset, before `rst_n` is released.
+  leading-zero bit (the sums stay below 2^39) and one equivalent MAC buffer
+  enable. Three more at the top only keep a clock gate or SRAM reads on
+  (14, 104, 108). The bench's idle check catches each of them
+  (`make idle-enables`, `runs/idle_enables.rst`), but it reads inside the
+  design, which the sign-off's bench may not, so it is built only with
+  `IDLE_ENABLES` and the sign-off's mutant count still lists them.
+- The credit counters rely on `trst_n`, or Test-Logic-Reset, before `rst_n`
+  is released at power-up, because the spine stages that carry the
+  partitions' credits have no reset. Every bench now asserts `trst_n` from
+  time zero with an edge and releases it before `rst_n`, and a failed
+  assertion fails every bench and script; with `trst_n` never asserted the
+  MBIST top bench on the RTL fails on `lane_credits` and four other places
+  (`runs/mbist_bench_rtl.rst`). The RTL does not enforce the order.
 - An earlier four-state run of the top netlist left the ring response
   unknown. On the seventh pass's netlists the MBIST top bench in Icarus
-  reads every ring response known and passes in 5,920 cycles; the earlier
-  case was not traced.
+  reads every ring response known and passes in 5,920 cycles. The earlier
+  netlist was not kept; a TAP left unreset while the core leaves reset, as
+  the old bench's stimulus did, leaves the drained status unknown and is the
+  likely cause, not confirmed (`runs/reset_xcheck.rst`).
 - The four-state reset check sees unknown outputs, not wrong ones. A netlist
   copy with the D pin of the partition's pin reset register tied to 1, so
   that the partition is never reset, passed all 7 outputs (`lane_busy` ended at 1
