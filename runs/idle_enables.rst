@@ -92,6 +92,17 @@ alone instantiates. Each copy failed in its first run::
    FAIL mutant 104 test=workload: verilator 120 s, 1393 idle cycles judged: 8 idle errors, first: SRAM u_lane_2.u_cache.u_bank_0_a read after 128 quiet cycles
    FAIL mutant 108 test=workload: verilator 107 s, 1393 idle cycles judged: 4 idle errors, first: clock gate u_lane_6.u_root_gate enabled after 128 quiet cycles
 
+The sign-off's own bench check, ``signoff run -j 1 --only bench
+signoff/fgp_array.toml`` (2 minutes 47 seconds), builds the bench without
+the check but with the scan protocol checker and the new power-up order,
+and printed::
+
+   PASS  bench        17 of 17 items passed, 163 s
+   figures: bench_cycles_per_particle=13.551 bench_partition_cycles_per_particle=109.45 bench_latency_max=219 bench_mbist_cycles=9704
+   SIGNOFF PARTIAL fgp_array (not signed off): 1 passed; not run: lock, design, coverage, mutants, ...
+
+The figures are those of the recorded sign-off run.
+
 What is left
 ------------
 
