@@ -154,9 +154,9 @@ clean:
 # TESTS AND MODELS
 SIGNOFF = signoff run -j $(THREADS)
 
-.PHONY: test model-check unit-check bench-check coverage-check mutants-check flow-check early-check
+.PHONY: test model-check unit-check bench-check idle-enables coverage-check mutants-check flow-check early-check
 
-test: model-check unit-check reset-xcheck bench-check coverage-check mutants-check flow-check early-check
+test: model-check unit-check reset-xcheck bench-check idle-enables coverage-check mutants-check flow-check early-check
 	@echo "make test: all steps passed"
 
 # The generated cases must equal what the model writes now.
@@ -208,46 +208,78 @@ early-check:
 # must fail it first, so that a pass below means something.
 .PHONY: reset-xcheck reset-xcheck-netlist
 
-reset-xcheck:
-	mkdir -p build/reset_xcheck
-	$(PYTHON) scripts/reset_xcheck.py push_lane --fault tests/faults/slot_particle_reset.patch | tee build/reset_xcheck/fault.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL lane_busy" build/reset_xcheck/fault.log
-	@echo "reset check fails on the copy without the slot reset, as it must"
-	$(PYTHON) scripts/reset_xcheck.py push_lane fgp_array
+XCHECK ?= build/reset_xcheck
 
-# The netlist copy whose pin reset register feeds back its own output never leaves reset.
+reset-xcheck:
+	mkdir -p $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py push_lane --fault tests/faults/slot_particle_reset.patch --out $(XCHECK) | tee $(XCHECK)/fault.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL lane_busy" $(XCHECK)/fault.log
+	@echo "reset check fails on the copy without the slot reset, as it must"
+	$(PYTHON) scripts/reset_xcheck.py push_lane fgp_array --out $(XCHECK)
+
+# The netlist copy whose pin reset register feeds back its own output never leaves reset,
+# and the top netlist whose trst_n is never asserted never resets its TAP.
 reset-xcheck-netlist:
-	mkdir -p build/reset_xcheck
-	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --loop 'reset_pin$$_DFF_P_' | tee build/reset_xcheck/netlist_looped.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL lane_busy" build/reset_xcheck/netlist_looped.log
-	@echo "reset check fails on the netlist copy that never resets, as it must"
-	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v
-	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v
+	mkdir -p $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --loop 'reset_pin$$_DFF_P_' --out $(XCHECK) | tee $(XCHECK)/netlist_looped.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL lane_busy" $(XCHECK)/netlist_looped.log
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v --no-trst --out $(XCHECK) | tee $(XCHECK)/netlist_no_trst.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL result_out_tvalid" $(XCHECK)/netlist_no_trst.log
+	@echo "reset check fails on the netlist copy that never resets and on the top without trst_n, as it must"
+	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --out $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v --out $(XCHECK)
+
+# Clock gates and SRAM reads off while the array is idle, in the top bench on the RTL
+# with IDLE_ENABLES. Each sign-off mutant that only keeps a gate or reads on must fail it
+# first, in a copy of the RTL under $(IDLE).
+
+IDLE ?= build/idle_enables
+
+idle-enables:
+	mkdir -p $(IDLE)
+	! $(PYTHON) scripts/idle_enables.py --mutant 14 --out $(IDLE) > $(IDLE)/mutant_14.log 2>&1
+	grep -q "^FAIL mutant 14 .*clock gate u_gate_mbist enabled" $(IDLE)/mutant_14.log
+	! $(PYTHON) scripts/idle_enables.py --mutant 104 --out $(IDLE) > $(IDLE)/mutant_104.log 2>&1
+	grep -q "^FAIL mutant 104 .*SRAM u_lane_2.u_cache.u_bank_._a read" $(IDLE)/mutant_104.log
+	! $(PYTHON) scripts/idle_enables.py --mutant 108 --out $(IDLE) > $(IDLE)/mutant_108.log 2>&1
+	grep -q "^FAIL mutant 108 .*clock gate u_lane_6.u_\(root\|output\)_gate enabled" $(IDLE)/mutant_108.log
+	@echo "idle check fails on mutants 14, 104 and 108, as it must"
+	$(PYTHON) scripts/idle_enables.py --out $(IDLE)
 
 # NETLIST SIMULATIONS
 # Scan shift and memory test on the final netlists. A partition copy with one
 # flop cut out of chain 1 and one with the first lockup of chain 0 bypassed
-# must fail the scan check, and MBIST must flag the one macro with a stuck bit,
-# before the clean runs count.
+# must fail the scan check, and so must a run with scan_en pulsed low in the
+# middle of a shift cycle. MBIST must flag the one macro with a stuck bit, and
+# the top bench on the RTL must fail on its assertions when trst_n is never
+# asserted, before the clean runs count.
 .PHONY: scan-shift mbist-netlist
 
+NETSIM ?= build/netsim
+
 scan-shift:
-	mkdir -p build/netsim
-	$(PYTHON) scripts/scan_shift.py push_lane --damage skip --damage-chain 1 | tee build/netsim/scan_skip.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL chain  1: .*differs from" build/netsim/scan_skip.log
-	$(PYTHON) scripts/scan_shift.py push_lane --damage lockup --damage-chain 0 | tee build/netsim/scan_lockup.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^MISS push_lane chain 0: " build/netsim/scan_lockup.log
-	@echo "scan check fails on the damaged copies, as it must"
-	$(PYTHON) scripts/scan_shift.py push_lane
-	$(PYTHON) scripts/scan_shift.py fgp_array
+	mkdir -p $(NETSIM)
+	$(PYTHON) scripts/scan_shift.py push_lane --damage skip --damage-chain 1 --out $(NETSIM) | tee $(NETSIM)/scan_skip.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL chain  1: .*differs from" $(NETSIM)/scan_skip.log
+	$(PYTHON) scripts/scan_shift.py push_lane --damage lockup --damage-chain 0 --out $(NETSIM) | tee $(NETSIM)/scan_lockup.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^MISS push_lane chain 0: " $(NETSIM)/scan_lockup.log
+	$(PYTHON) scripts/scan_shift.py push_lane --break-protocol 100 --out $(NETSIM) | tee $(NETSIM)/scan_protocol.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL scan protocol: .*scan_en changed 8.000 ns after the shift-cycle boundary" $(NETSIM)/scan_protocol.log
+	@echo "scan check fails on the damaged copies and on scan_en pulsed mid shift cycle, as it must"
+	$(PYTHON) scripts/scan_shift.py push_lane --out $(NETSIM)
+	$(PYTHON) scripts/scan_shift.py fgp_array --out $(NETSIM)
 
 mbist-netlist:
-	mkdir -p build/netsim
-	$(PYTHON) scripts/mbist_netlist.py top lane --stuck | tee build/netsim/mbist_stuck.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL top: .*(u_lane_6 macro 5)$$" build/netsim/mbist_stuck.log
-	grep -q "^FAIL push_lane alone: .*: macro 5$$" build/netsim/mbist_stuck.log
+	mkdir -p $(NETSIM)
+	$(PYTHON) scripts/mbist_netlist.py top lane --stuck --out $(NETSIM) | tee $(NETSIM)/mbist_stuck.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL top: .*(u_lane_6 macro 5)$$" $(NETSIM)/mbist_stuck.log
+	grep -q "^FAIL push_lane alone: .*: macro 5$$" $(NETSIM)/mbist_stuck.log
 	@echo "MBIST flags the macro with the stuck bit, as it must"
-	$(PYTHON) scripts/mbist_netlist.py top lane
+	$(PYTHON) scripts/mbist_netlist.py top --rtl --no-trst --out $(NETSIM) | tee $(NETSIM)/mbist_no_trst.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL top RTL, trst_n never asserted: .*failed assertions at rtl/top/lane_credits.v:42" $(NETSIM)/mbist_no_trst.log
+	@echo "the top bench fails on its assertions when trst_n is never asserted, as it must"
+	$(PYTHON) scripts/mbist_netlist.py top --rtl --out $(NETSIM)
+	$(PYTHON) scripts/mbist_netlist.py top lane --out $(NETSIM)
 
 # FLAT TIMING AND SKEW ACROSS THE LEVELS
 # A flat run without the SPEF of u_lane_5 must fail the annotation check, one

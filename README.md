@@ -47,7 +47,7 @@ databases.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/push_lane_signoff.txt` |
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% | `make utilization-check` |
-| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops (10 lockups), top 1,334 to 1,335 (9 lockups); all 36 flushed on the final netlists | placement stage, `make scan-shift` |
+| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the seventh pass's netlists, with `scan_en` changed and `scan_out` sampled only on 10 ns shift-cycle boundaries | placement stage, `make scan-shift`, `runs/scan_protocol.rst` |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/fgp_array_signoff.txt` |
 | Top setup, every mode | met | +11.1 ps (flow final +10.3 ps at SS) | sign-off `slack` |
 | Top hold, every mode | met | +2.2 ps (flow final +3.3 ps at FF) | sign-off `slack` |
@@ -57,10 +57,11 @@ databases.
 | SLVT share | at most 35% of cells | 8.1% (partition), 4.8% (top), 7.9% (array) | `make slvt-check` |
 | Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.7%, reported and not judged | `make idle-power-check` |
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
-| MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged | `make mbist-netlist` |
-| Flat timing across the levels | met | setup +7.0 ps (capture, SS), hold +2.2 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
+| MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged; on the RTL in Icarus 5,920 cycles with no failed assertion | `make mbist-netlist`, `runs/mbist_bench_rtl.rst` |
+| Idle clock gates and SRAM reads | off when idle | all 12 bench runs pass with the check; sign-off mutants 14, 104 and 108 each fail it | `make idle-enables`, `runs/idle_enables.rst` |
+| Flat timing across the levels | met | met in every mode: setup +7.0 ps (capture, SS), hold +2.2 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
 | Port-register skew across the levels | each partition's port registers and the top's registers at the other end within 5% of the period or 30 ps of their common mean (62.5 ps for `clk`) | not measured under this rule; under the earlier rule of 30 ps a pair, 8,362 of 13,329 pairs beyond at SS, worst -228.1 ps; FF not run | `make port-skew` (open), `runs/port_skew_SS.txt` |
-| Four-state reset simulation | no control output unknown | passes on RTL and on the final netlists (partition 7 of 7 outputs, top 5 of 5) | `make reset-xcheck`, `make reset-xcheck-netlist` |
+| Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels, and on the seventh pass's final netlists (partition 7 of 7 outputs, top 5 of 5) | `make reset-xcheck`, `make reset-xcheck-netlist`, `runs/reset_xcheck.rst` |
 
 ## Closed and open
 
@@ -81,34 +82,60 @@ Open:
 
 Weaknesses that we found and list:
 
-- The flow times func with `scan_en` and `test_mode` free and multicycles
-  of 8 from them and to `scan_out`, which rest on the scan protocol. The
-  table of every exception and its proof is in the specification, section
-  Timing exceptions.
+- The flow's SDC times func with `scan_en` and `test_mode` free and a
+  multicycle of 8 from them and to `scan_out`. It rests on the test protocol
+  (these pins change only at 10 ns shift-cycle boundaries). The benches now
+  check their own stimulus against it (`runs/scan_protocol.rst`), but
+  nothing holds a tester's program to it.
+- Sign-off's modes hold every wrapper in WS_BYPASS, so the boundary
+  register's paths are timed and repaired by the flow alone, not signed off.
+- In flat timing the port budgets count from the mean clock arrival at the
+  top's own registers. The flat script gets that by filtering the list of
+  register latencies in the sign-off command's SDC helpers after the SDC
+  sources them; a change of those helpers could undo it unseen.
+- The partitions' views carry no slew limit on their pins, so sign-off does
+  not judge the slew that the top drives into them. The patch stage holds
+  them to 320 ps where it adds repeaters; on the seventh pass's final top,
+  5 partition pins read 368 to 380 ps at SS, worst
+  `u_lane_7/tile_write_data[48]` at 379.5 ps (probe session with a 320 ps
+  limit set on every pin, `runs/fgp_array_final.rst`).
+- The patch stage moves global route guides along the edge strips after the
+  global router has counted its congestion, so only the detailed router
+  judges the room there; it routed the three moved runs with 0 violations.
+- The patch stage's resizer gives a net that it has changed no wire
+  (EST-0027), so its slew, setup and hold repairs judge new and changed nets
+  without wires, and the margins cover the difference.
+- The partitions' `wrck` pins read 55 to 98 ps of slew at SS on the `tck`
+  tree, which sign-off's clock-pin slew does not judge.
 - `make port-skew`, as recorded, held each pair to 30 ps and counted the
   enables of the collectors' clock gates as port registers. The rule is now
   the sign-off bound about each partition's common mean, without clock-gate
-  enables.
-- Sign-off holds every wrapper in WS_BYPASS, so the boundary register's
-  paths are timed and repaired by the flow alone.
-- The partitions' views carry no slew limit on their pins. On the seventh
-  pass 5 partition pins read 367.8 to 379.6 ps at SS, worst
-  `u_lane_7/tile_write_data[48]` (probe session, `runs/fgp_array_final.rst`).
-- The partitions' `wrck` pins read 55 to 98 ps of slew at SS, which sign-off's
-  clock-pin slew does not judge.
-- In flat timing the port budgets count from the top's mean arrival by a
-  filter of the sign-off command's SDC helpers, which a change of those
-  helpers could undo unseen.
-- The patch stage moves guides after the global router has counted its
-  congestion, and its resizer sees no wire on a net that it has changed.
+  enables, and the check still reports the pairs beyond 30 ps.
+- Surviving mutants with no test: at the partition, one that is equivalent
+  (bit 0 of a `>= 2` compare on three bits); at the top, one unreachable
+  leading-zero bit (the sums stay below 2^39) and one equivalent MAC buffer
+  enable. Three more at the top only keep a clock gate or SRAM reads on
+  (14, 104, 108). The bench's idle check catches each of them
+  (`make idle-enables`, `runs/idle_enables.rst`), but it reads inside the
+  design, which the sign-off's bench may not, so it is built only with
+  `IDLE_ENABLES` and the sign-off's mutant count still lists them.
 - The credit counters rely on `trst_n`, or Test-Logic-Reset, before `rst_n`
-  at power-up, which the specification now requires. The MBIST bench on the
-  RTL starts `trst_n` low with no edge and fails 12 `lane_credits`
-  assertions in Icarus while still passing (`runs/mbist_bench_rtl.rst`).
-- The four-state reset check sees unknown outputs, not wrong ones.
-- Surviving mutants with no test: one equivalent at the partition; at the
-  top one unreachable leading-zero bit, one equivalent MAC buffer enable and
-  three that only keep clock gates or SRAM reads on.
+  is released at power-up, because the spine stages that carry the
+  partitions' credits have no reset. Every bench now asserts `trst_n` from
+  time zero with an edge and releases it before `rst_n`, and a failed
+  assertion fails every bench and script; with `trst_n` never asserted the
+  MBIST top bench on the RTL fails on `lane_credits` and four other places
+  (`runs/mbist_bench_rtl.rst`). The RTL does not enforce the order.
+- An earlier four-state run of the top netlist left the ring response
+  unknown. On the seventh pass's netlists the MBIST top bench in Icarus
+  reads every ring response known and passes in 5,920 cycles. The earlier
+  netlist was not kept; a TAP left unreset while the core leaves reset, as
+  the old bench's stimulus did, leaves the drained status unknown and is the
+  likely cause, not confirmed (`runs/reset_xcheck.rst`).
+- The four-state reset check sees unknown outputs, not wrong ones. A netlist
+  copy with the D pin of the partition's pin reset register tied to 1, so
+  that the partition is never reset, passed all 7 outputs (`lane_busy` ended at 1
+  and `tile_buffer_free` at 0, against 0 and 1 with the reset).
 - No ATPG pattern set exists, so fault coverage is not measured.
 - `MAC_LANES` stays at 4. At 2 lanes the partition comes nearest the planned
   30,000 cells but misses both locked throughput goals.
