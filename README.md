@@ -92,7 +92,9 @@ Weaknesses that we found and list:
 - In flat timing the port budgets count from the mean clock arrival at the
   top's own registers. The flat script gets that by filtering the list of
   register latencies in the sign-off command's SDC helpers after the SDC
-  sources them; a change of those helpers could undo it unseen.
+  sources them. The script fails when that helper is not found or the
+  filter finds no register on either side, but a change in what the helper
+  returns could still pass unseen.
 - The partitions' views carry no slew limit on their pins, so sign-off does
   not judge the slew that the top drives into them. The patch stage holds
   them to 320 ps where it adds repeaters; on the seventh pass's final top,
