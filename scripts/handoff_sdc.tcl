@@ -1,0 +1,49 @@
+source flow/lib/platform.tcl
+source flow/lib/checks.tcl
+set mode $::env(SIGNOFF_MODE)
+set handoff $::env(HANDOFF_DIR)
+set logs $::env(HANDOFF_LOGS)
+
+# The slow and the fast corner, as in the final stage, so that each port
+# budget's reference register lies near the mean clock arrival at both.
+read_libraries {SS FF}
+
+# The port budgets count from the mean clock arrival, so the parasitics come
+# first, and the SPEF is read again after the SDC's loads.
+read_db $build/6_final.odb
+read_spef $build/6_final.spef
+set ::clock_tree_built 1
+read_constraints
+read_spef $build/6_final.spef
+check_constrained
+flow_verdict "handoff sdc $mode"
+
+# CONSTRAINTS AS TIMED
+# write_sdc gives no units, and the values are in the kit's picoseconds and
+# femtofarads, where the SRAM's own Liberty counts in ns and pF. A set_units
+# line after current_design states them.
+set written $handoff/sdc/${top_module}_$mode.sdc
+file mkdir [file dirname $written]
+write_sdc -no_timestamp -digits 4 $written.raw
+set lines [split [read [set channel [open $written.raw]]] \n]
+close $channel
+set index [lsearch -glob $lines "current_design *"]
+if {$index < 0} {
+  puts "FAIL handoff sdc $mode: no current_design in $written.raw"
+  exit 1
+}
+set channel [open $written w]
+puts -nonewline $channel [join [linsert $lines [expr {$index + 1}] "set_units -time ps -capacitance fF"] \n]
+close $channel
+file delete $written.raw
+
+# SLACK FOR THE READ-BACK
+set channel [open $logs/${top_module}_$mode.slack w]
+foreach corner {ss ff} {
+  set scene [sta::find_scene $corner]
+  foreach side {max min} {
+    puts $channel [format "%s %s %.3f" $corner $side [expr {1e12 * [sta::worst_slack_scene $scene $side]}]]
+  }
+}
+close $channel
+puts "handoff sdc $mode: $written"
