@@ -323,6 +323,28 @@ ir-check: $(ACTIVITY)
 	$(call physical_run,ir_scaled_push_lane,$(AT_PARTITION) DATABASE=$(PARTITION_DB) $(PHYSICAL) scripts/ir_scaled.tcl)
 	$(call physical_run,ir_scaled_fgp_array,$(AT_TOP) DATABASE=$(TOP_DB) $(PHYSICAL) scripts/ir_scaled.tcl)
 
+# IR MAPS
+# The scaled IR run of both levels into IR_MAP_DIR, then one picture a level
+# and rail for runs/, each level's two on one colour scale.
+IR_MAP_DIR ?= build/ir_maps
+
+.PHONY: ir-maps
+
+ir-maps: $(ACTIVITY)
+	mkdir -p $(IR_MAP_DIR)
+	PHYSCRIPTS_DIR=$(IR_MAP_DIR) $(AT_PARTITION) DATABASE=$(PARTITION_DB) $(PHYSICAL) scripts/ir_scaled.tcl 2>&1 \
+	  | tee $(IR_MAP_DIR)/ir_scaled_push_lane.log | grep -E "^(PASS|FAIL) "; test $${PIPESTATUS[0]} -eq 0
+	PHYSCRIPTS_DIR=$(IR_MAP_DIR) $(AT_TOP) DATABASE=$(TOP_DB) $(PHYSICAL) scripts/ir_scaled.tcl 2>&1 \
+	  | tee $(IR_MAP_DIR)/ir_scaled_fgp_array.log | grep -E "^(PASS|FAIL) "; test $${PIPESTATUS[0]} -eq 0
+	for level in push_lane fgp_array; do \
+	  figures=$(IR_MAP_DIR)/ir_scaled_$${level}_6_final.txt; \
+	  read width height supply < <(awk '$$1 == "die_width_um" {w = $$2} $$1 == "die_height_um" {h = $$2} $$1 == "supply_v" {s = $$2} END {print w, h, s}' $$figures); \
+	  for rail in VDD VSS; do \
+	    $(PYTHON) scripts/ir_map.py --rail $$rail --die $$width $$height --blocks $(IR_MAP_DIR)/blocks_$${level}_6_final.csv \
+	      $(IR_MAP_DIR)/ir_$${level}_6_final_VDD.csv $(IR_MAP_DIR)/ir_$${level}_6_final_VSS.csv $$supply runs/ir_map_$${level}_$$rail.png || exit 1; \
+	  done; \
+	done
+
 # HANDOFF
 # GDS, LEF abstract, Liberty, netlists, SPEF, the SDC of every mode and the
 # scan chains of both levels, from the signed-off final databases, with a

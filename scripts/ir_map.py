@@ -90,6 +90,7 @@ def main():
     parser.add_argument("vss_file")
     parser.add_argument("supply", type=float)
     parser.add_argument("png")
+    parser.add_argument("--rail", choices=["VDD", "VSS"], help="draw this rail alone, on the same colour scale")
     args = parser.parse_args()
 
     vdd, vdd_blocks = read_drops(args.vdd_file, args.supply, False)
@@ -105,9 +106,15 @@ def main():
     width = len(top[0])
     blank = [[(255, 255, 255)] * width for _ in range(GAP)]
     bar = [[colour(column / (width - 1)) for column in range(width)] for _ in range(BAR)]
+    scale = f"colour scale 0 to {1000.0 * worst:.2f} mV ({100.0 * worst / args.supply:.2f}% of {args.supply} V)"
+    if args.rail:
+        rail_worst = max(value for _, _, value in (vdd if args.rail == "VDD" else vss))
+        write_png(args.png, (top if args.rail == "VDD" else bottom) + blank + bar)
+        print(f"{args.png}: {args.rail} worst drop {1000.0 * rail_worst:.2f} mV "
+              f"({100.0 * rail_worst / args.supply:.2f}% of {args.supply} V), {scale}")
+        return
     write_png(args.png, top + blank + bottom + blank + bar)
-    print(f"{args.png}: VDD above VSS, colour scale 0 to {1000.0 * worst:.2f} mV "
-          f"({100.0 * worst / args.supply:.2f}% of {args.supply} V)")
+    print(f"{args.png}: VDD above VSS, {scale}")
 
 
 if __name__ == "__main__":

@@ -335,6 +335,9 @@ puts $channel "load_w $load_w"
 puts $channel "unscaled_w $unscaled_w"
 puts $channel "vdd_drop_v [dict get $drops VDD]"
 puts $channel "vss_drop_v [dict get $drops VSS]"
+puts $channel "supply_v $supply_v"
+puts $channel "die_width_um [expr {[$die dx] / double($dbu)}]"
+puts $channel "die_height_um [expr {[$die dy] / double($dbu)}]"
 close $channel
 
 proc percent {volts} {

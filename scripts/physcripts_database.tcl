@@ -3,7 +3,8 @@ source flow/lib/platform.tcl
 # DATABASE
 # DATABASE names the database to judge; without it, the level's final one.
 set database [expr {[info exists ::env(DATABASE)] && $::env(DATABASE) ne "" ? $::env(DATABASE) : "$build/6_final.odb"}]
-set physcripts_dir build/physcripts
+# PHYSCRIPTS_DIR moves the outputs elsewhere, such as for the IR maps.
+set physcripts_dir [expr {[info exists ::env(PHYSCRIPTS_DIR)] && $::env(PHYSCRIPTS_DIR) ne "" ? $::env(PHYSCRIPTS_DIR) : "build/physcripts"}]
 file mkdir $physcripts_dir
 set partition_database [expr {[info exists ::env(PARTITION_DB)] && $::env(PARTITION_DB) ne "" ? $::env(PARTITION_DB) : "build/push_lane/6_final.odb"}]
 
