@@ -355,8 +355,8 @@ HANDOFF = build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_MODES = func shift capture mbist
 AT_LEVEL = BLOCK=$$level BUILD_DIR=build/$$level HANDOFF_DIR=$(HANDOFF)/$$level HANDOFF_LOGS=$(HANDOFF_LOGS)
-# $(call sdc_check,SDC,SLACK) reads an SDC back in sta on the handed-off netlist.
-sdc_check = BLOCK=$$level SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(1) HANDOFF_SLACK=$(2) $(STA) scripts/handoff_sdc_check.tcl
+# $(call sdc_check,SDC,FIGURES) reads an SDC back in sta on the handed-off netlist.
+sdc_check = BLOCK=$$level SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(1) HANDOFF_FIGURES=$(2) $(STA) scripts/handoff_sdc_check.tcl
 
 # $(call handoff_run,LOG,COMMAND) keeps the log and shows its end on a failure.
 handoff_run = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
@@ -378,7 +378,7 @@ handoff:
 	@echo "SDC read-back refuses the committed SDC, which needs the sign-off helpers, as it must"
 	for level in $(BLOCKS); do for mode in $(HANDOFF_MODES); do \
 	  $(call handoff_run,sdc_$${level}_$$mode,$(AT_LEVEL) SIGNOFF_MODE=$$mode $(OPENROAD) scripts/handoff_sdc.tcl); \
-	  $(call sdc_check,$(HANDOFF)/$$level/sdc/$${level}_$$mode.sdc,$(HANDOFF_LOGS)/$${level}_$$mode.slack) \
+	  $(call sdc_check,$(HANDOFF)/$$level/sdc/$${level}_$$mode.sdc,$(HANDOFF_LOGS)/$${level}_$$mode.figures) \
 	    > $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log 2>&1; \
 	  grep "^PASS sdc $$level $$mode:" $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log || { tail -5 $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log; exit 1; }; \
 	done; done

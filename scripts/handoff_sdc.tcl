@@ -15,7 +15,6 @@ read_spef $build/6_final.spef
 set ::clock_tree_built 1
 read_constraints
 read_spef $build/6_final.spef
-check_constrained
 flow_verdict "handoff sdc $mode"
 
 # CONSTRAINTS AS TIMED
@@ -37,13 +36,19 @@ puts -nonewline $channel [join [linsert $lines [expr {$index + 1}] "set_units -t
 close $channel
 file delete $written.raw
 
-# SLACK FOR THE READ-BACK
-set channel [open $logs/${top_module}_$mode.slack w]
+# FIGURES FOR THE READ-BACK
+# Shift and capture leave endpoints unconstrained by their case analysis, so
+# the read-back must find as many, not none.
+set channel [open $logs/${top_module}_$mode.figures w]
 foreach corner {ss ff} {
   set scene [sta::find_scene $corner]
   foreach side {max min} {
-    puts $channel [format "%s %s %.3f" $corner $side [expr {1e12 * [sta::worst_slack_scene $scene $side]}]]
+    puts $channel [format "slack %s %s %.3f" $corner $side [expr {1e12 * [sta::worst_slack_scene $scene $side]}]]
   }
+}
+# no_input_delay no_output_delay multiple_clock no_clock unconstrained_endpoints loops generated_clocks
+foreach {check flags} {no_clock {0 0 0 1 0 0 0} unconstrained {0 0 0 0 1 0 0}} {
+  puts $channel "check $check [llength [lrange [lindex [sta::check_timing_cmd {*}$flags] 0] 1 end]]"
 }
 close $channel
 puts "handoff sdc $mode: $written"
