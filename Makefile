@@ -366,7 +366,7 @@ handoff_run = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)
 handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF_LOGS) $(foreach level,$(BLOCKS),$(HANDOFF)/$(level))
-	date -u +"%Y-%m-%d %H:%M UTC" > $(HANDOFF_LOGS)/started
+	$(PYTHON) scripts/handoff_manifest.py --start
 	for level in $(BLOCKS); do for suffix in gds v spef; do cp build/$$level/6_final.$$suffix $(HANDOFF)/$$level/$$level.$$suffix || exit 1; done; done
 	cp build/push_lane/views/push_lane.lef $(foreach corner,SS TT FF,build/push_lane/views/push_lane_$(corner).lib) $(HANDOFF)/push_lane/
 	for corner in SS TT FF; do \

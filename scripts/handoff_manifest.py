@@ -37,6 +37,26 @@ def commit():
     return head + (" with uncommitted changes" if changed else "")
 
 
+# The run is stamped with its commit as it starts, and the manifest must be
+# made at that same commit, so that every file's row names the scripts that wrote it.
+def start(handoff):
+    now = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")
+    with open(os.path.join(handoff, "logs", "started"), "w") as handle:
+        handle.write(f"{now}\n{commit()}\n")
+
+
+def started(handoff):
+    path = os.path.join(handoff, "logs", "started")
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if len(lines) != 2:
+        raise Failure(f"{path} holds no start time and commit")
+    moment, revision = lines
+    if revision != commit():
+        raise Failure(f"the run started at {revision}, and the work tree is now at {commit()}")
+    return f"make handoff started {moment}", revision
+
+
 # FILES
 # Each row: level, file under the handoff folder, what it is, where it comes
 # from (a file of the build that it copies, or None), and the note on the SRAM.
@@ -56,7 +76,7 @@ def expected_files(handoff, level, chains):
         (f"{level}/{level}.spef", "SPEF of the final database, the one RC corner of ASAP7", f"build/{level}/6_final.spef", ""),
     ]
     for mode in MODES:
-        rows.append((f"{level}/sdc/{level}_{mode}.sdc", f"SDC of mode {mode} as timed at sign-off", None, ""))
+        rows.append((f"{level}/sdc/{level}_{mode}.sdc", f"SDC of mode {mode}", None, ""))
     rows.append((f"{level}/scan/chains.csv", "scan chain summary", None, ""))
     for bit in range(chains):
         rows.append((f"{level}/scan/{level}_chain_{bit}.csv", f"scan chain {bit} in order, traced in the final netlist", None, ""))
@@ -124,19 +144,24 @@ def chain_count(handoff, level):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--handoff", default="build/handoff")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--start", action="store_true", help="stamp the start of a run")
+    parser.add_argument("--out")
     parser.add_argument("--omit", action="append", default=[], help="a listed file taken as not written")
     args = parser.parse_args()
+    if args.start:
+        start(args.handoff)
+        return 0
+    if not args.out:
+        parser.error("--out is needed")
 
-    started_file = os.path.join(args.handoff, "logs", "started")
     try:
-        revision = commit()
-        with open(started_file) as handle:
-            run = f"make handoff started {handle.read().strip()}"
+        run, revision = started(args.handoff)
+        reports = {level: signed_off(level) for level in LEVELS}
+        judged = {path: (digest, report) for report, inputs in reports.values() for path, digest in inputs.items()}
         rows = []
         means = {}
         for level in LEVELS:
-            report, inputs = signed_off(level)
+            report, inputs = reports[level]
             check_signed_inputs(level, inputs, report)
             chains = chain_count(args.handoff, level)
             if not chains:
@@ -151,17 +176,17 @@ def main():
                 else:
                     if sha256(source) != digest:
                         raise Failure(f"{name} differs from {source}")
-                    if source in inputs and inputs[source] != digest:
-                        raise Failure(f"{name} differs from the {source} that {report} judged")
-                    made = f"copy of {source} ({stamp(source)}){', signed off in ' + report if source in inputs else ''}"
+                    if source in judged and judged[source][0] != digest:
+                        raise Failure(f"{name} differs from the {source} that {judged[source][1]} judged")
+                    made = f"copy of {source} ({stamp(source)}){', signed off in ' + judged[source][1] if source in judged else ''}"
                 rows.append([name, os.path.getsize(path), digest, revision, made, kind, note])
             check_lef(os.path.join(args.handoff, level, f"{level}.lef"), level)
             means[level] = check_corners([os.path.join(args.handoff, level, f"{level}_{corner}.lib") for corner in CORNERS], level)
-        top_report, top_inputs = signed_off("fgp_array")
+        top_report, top_inputs = reports["fgp_array"]
         for view in ["build/push_lane/views/push_lane.lef"] + [f"build/push_lane/views/push_lane_{corner}.lib" for corner in CORNERS]:
             if top_inputs.get(view) != sha256(view):
                 raise Failure(f"{view} is not the view that {top_report} judged")
-    except (Failure, OSError, subprocess.CalledProcessError) as error:
+    except (Failure, OSError, ValueError, subprocess.CalledProcessError) as error:
         print(f"FAIL manifest: {error}")
         return 1
 
@@ -174,7 +199,9 @@ def main():
         handle.write("# fakeram7_256x32 ships one typical Liberty, which every corner reads: every timing view and every "
                      "power figure (sign-off power, idle power, static IR) rest on it and are estimates\n")
         handle.write("# SDC: one per sign-off mode, written by write_sdc from constraints/LEVEL.sdc on the final database "
-                     "with SS and FF loaded, read back in sta with no helper to the same worst slack\n")
+                     "with SS and FF loaded, so that each port budget counts from a register near the mean clock arrival "
+                     "at both; read back in sta on the netlist and SPEF above, with no helper, to the same worst slack "
+                     "and unconstrained endpoints\n")
         handle.write("# Scan: traced from each scan_in port through SI pins, lockup latches and buffers in the final netlist, "
                      "equal to the flow's scan_order.csv\n")
         writer = csv.writer(handle)
