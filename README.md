@@ -200,6 +200,8 @@ make final BLOCK=push_lane      # partition to GDS, then make views BLOCK=push_l
 make final BLOCK=fgp_array      # top to GDS, with the partition's views and GDS
 make signoff                    # both levels to GDS, the sign-off command, and the own checks
 make reset-xcheck-netlist scan-shift mbist-netlist flat-timing port-skew physical-check
+make handoff                    # the views of both levels for an integrator, in build/handoff
+make ir-maps                    # static IR pictures of both levels for runs/
 python3 -m model.gen_cases      # regenerates tests/cases/
 ```
 
@@ -225,6 +227,18 @@ started again from the top's ECO database. `make signoff THREADS=12` on a
 clean checkout of commit 57f7304, with an empty build folder, gave the same
 databases, netlists, views and GDS at both levels, and the same own-check
 results, and both sign-off runs passed on it (`runs/clean_signoff.rst`).
+
+## Handoff
+
+`make handoff` writes each level's views from its signed-off final database
+into `build/handoff/LEVEL/`: the GDS, a LEF abstract, Liberty at SS, TT and
+FF, the final netlist with and without physical-only cells and with supply
+pins, the SPEF (ASAP7 has one RC corner), the SDC of each sign-off mode with
+the helpers' results written out, and the scan chains as traced in the
+netlist. `build/handoff/manifest.csv` gives each file's size, sha256, commit
+and run. Every Liberty view rests on the typical-only `fakeram7_256x32`
+model, as does every power figure of the project, so they are estimates for the SRAMs
+(`runs/handoff.rst`).
 
 ## Layout of the repository
 
