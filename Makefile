@@ -359,6 +359,74 @@ ir-check: $(ACTIVITY)
 	$(call physical_run,ir_scaled_push_lane,$(AT_PARTITION) DATABASE=$(PARTITION_DB) $(PHYSICAL) scripts/ir_scaled.tcl)
 	$(call physical_run,ir_scaled_fgp_array,$(AT_TOP) DATABASE=$(TOP_DB) $(PHYSICAL) scripts/ir_scaled.tcl)
 
+# IR MAPS
+# The scaled IR run of both levels into IR_MAP_DIR, then one picture a level
+# and rail for runs/, each level's two on one colour scale.
+IR_MAP_DIR ?= build/ir_maps
+
+.PHONY: ir-maps
+
+ir-maps: $(ACTIVITY)
+	mkdir -p $(IR_MAP_DIR)
+	PHYSCRIPTS_DIR=$(IR_MAP_DIR) $(AT_PARTITION) DATABASE=$(PARTITION_DB) $(PHYSICAL) scripts/ir_scaled.tcl 2>&1 \
+	  | tee $(IR_MAP_DIR)/ir_scaled_push_lane.log | grep -E "^(PASS|FAIL) "; test $${PIPESTATUS[0]} -eq 0
+	PHYSCRIPTS_DIR=$(IR_MAP_DIR) $(AT_TOP) DATABASE=$(TOP_DB) $(PHYSICAL) scripts/ir_scaled.tcl 2>&1 \
+	  | tee $(IR_MAP_DIR)/ir_scaled_fgp_array.log | grep -E "^(PASS|FAIL) "; test $${PIPESTATUS[0]} -eq 0
+	for level in push_lane fgp_array; do \
+	  figures=$(IR_MAP_DIR)/ir_scaled_$${level}_6_final.txt; \
+	  read width height supply < <(awk '$$1 == "die_width_um" {w = $$2} $$1 == "die_height_um" {h = $$2} $$1 == "supply_v" {s = $$2} END {print w, h, s}' $$figures); \
+	  for rail in VDD VSS; do \
+	    $(PYTHON) scripts/ir_map.py --rail $$rail --die $$width $$height --blocks $(IR_MAP_DIR)/blocks_$${level}_6_final.csv \
+	      $(IR_MAP_DIR)/ir_$${level}_6_final_VDD.csv $(IR_MAP_DIR)/ir_$${level}_6_final_VSS.csv $$supply runs/ir_map_$${level}_$$rail.png || exit 1; \
+	  done; \
+	done
+
+# HANDOFF
+# GDS, LEF abstract, Liberty, netlists, SPEF, the SDC of every mode and the
+# scan chains of both levels, from the signed-off final databases, with a
+# manifest. The SDC read-back must refuse the committed SDC, which needs the
+# sign-off command's helpers, and the manifest a handoff without the top's FF
+# view, before the real runs count.
+HANDOFF = build/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_MODES = func shift capture mbist
+AT_LEVEL = BLOCK=$$level BUILD_DIR=build/$$level HANDOFF_DIR=$(HANDOFF)/$$level HANDOFF_LOGS=$(HANDOFF_LOGS)
+# $(call sdc_check,SDC,FIGURES) reads an SDC back in sta on the handed-off netlist.
+sdc_check = BLOCK=$$level SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(1) HANDOFF_FIGURES=$(2) $(STA) scripts/handoff_sdc_check.tcl
+
+# $(call handoff_run,LOG,COMMAND) keeps the log and shows its end on a failure.
+handoff_run = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+
+.PHONY: handoff
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_LOGS) $(foreach level,$(BLOCKS),$(HANDOFF)/$(level))
+	$(PYTHON) scripts/handoff_manifest.py --start
+	for level in $(BLOCKS); do for suffix in gds v spef; do cp build/$$level/6_final.$$suffix $(HANDOFF)/$$level/$$level.$$suffix || exit 1; done; done
+	cp build/push_lane/views/push_lane.lef $(foreach corner,SS TT FF,build/push_lane/views/push_lane_$(corner).lib) $(HANDOFF)/push_lane/
+	for corner in SS TT FF; do \
+	  $(call handoff_run,views_fgp_array_$$corner,BLOCK=fgp_array BUILD_DIR=build/fgp_array HANDOFF_DIR=$(HANDOFF)/fgp_array VIEW_CORNER=$$corner $(OPENROAD) scripts/handoff_views.tcl); \
+	done
+	for level in $(BLOCKS); do $(call handoff_run,netlists_$$level,$(AT_LEVEL) $(OPENROAD) scripts/handoff_netlists.tcl); done
+	level=push_lane mode=func; ! $(call sdc_check,constraints/push_lane.sdc,/dev/null) > $(HANDOFF_LOGS)/sdc_committed.log 2>&1
+	grep -q "^FAIL sdc push_lane func: constraints/push_lane.sdc line [0-9]*: set is not an SDC command" $(HANDOFF_LOGS)/sdc_committed.log
+	@echo "SDC read-back refuses the committed SDC, which needs the sign-off helpers, as it must"
+	for level in $(BLOCKS); do for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_run,sdc_$${level}_$$mode,$(AT_LEVEL) SIGNOFF_MODE=$$mode $(OPENROAD) scripts/handoff_sdc.tcl); \
+	  $(call sdc_check,$(HANDOFF)/$$level/sdc/$${level}_$$mode.sdc,$(HANDOFF_LOGS)/$${level}_$$mode.figures) \
+	    > $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log 2>&1; \
+	  grep "^PASS sdc $$level $$mode:" $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log || { tail -5 $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/handoff_scan.py push_lane --netlist $(HANDOFF)/push_lane/push_lane.v --order build/push_lane/scan_order.csv \
+	  --out $(HANDOFF)/push_lane/scan
+	$(PYTHON) scripts/handoff_scan.py fgp_array --netlist $(HANDOFF)/fgp_array/fgp_array.v --order build/fgp_array/scan_order.csv \
+	  --partition push_lane $(HANDOFF)/push_lane/push_lane.v build/push_lane/scan_order.csv --out $(HANDOFF)/fgp_array/scan
+	! $(PYTHON) scripts/handoff_manifest.py --omit fgp_array/fgp_array_FF.lib --out $(HANDOFF_LOGS)/manifest_omitted.csv > $(HANDOFF_LOGS)/manifest_omitted.log 2>&1
+	grep -q "^FAIL manifest: fgp_array/fgp_array_FF.lib is missing" $(HANDOFF_LOGS)/manifest_omitted.log
+	@echo "manifest fails without the top's FF view, as it must"
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF)/manifest.csv
+
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each,
 # partition first, and the project's own checks on the final netlists and

@@ -162,6 +162,7 @@ The project needs these installed tools and nothing else:
 make signoff THREADS=12          # both levels to GDS, the sign-off command on each, and the own checks
 make test PYTHON=/usr/bin/python3
 make handoff                     # writes the hand-off views into build/handoff
+make ir-maps                     # static IR pictures of both levels for runs/
 ```
 
 `make test PYTHON=/usr/bin/python3` is the check that CI runs: model, unit
@@ -176,6 +177,18 @@ Runs repeat exactly at a fixed thread count (`THREADS`, 4 unless given). The
 recorded top was built on 12 threads up to its ECO round and on 14 for the
 later stages, the partition on 8. `make signoff THREADS=12` on a clean
 checkout gave the same databases at both levels.
+
+## Handoff
+
+`make handoff` writes each level's views from its signed-off final database
+into `build/handoff/LEVEL/`: the GDS, a LEF abstract, Liberty at SS, TT and
+FF, the final netlist with and without physical-only cells and with supply
+pins, the SPEF (ASAP7 has one RC corner), the SDC of each sign-off mode with
+the helpers' results written out, and the scan chains as traced in the
+netlist. `build/handoff/manifest.csv` gives each file's size, sha256, commit
+and run. Every Liberty view rests on the typical-only `fakeram7_256x32`
+model, as does every power figure of the project, so they are estimates for the SRAMs
+(`runs/handoff.rst`).
 
 ## Documents
 
