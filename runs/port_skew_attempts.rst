@@ -1,0 +1,98 @@
+Port-register skew across the levels: rule and three attempts
+=============================================================
+
+The rule
+--------
+
+We now hold the cross-level skew to the bound that each level is signed off
+with. For each partition instance and clock, the partition's port registers
+and the top's registers at the other end of its port paths must lie within
+5% of the period or 30 ps, whichever is larger, of their common mean (62.5 ps
+for ``clk``, 2 ns for ``tck``). This is the rule of the specification's
+clocking section. A clock gate's enable at the top is left out, because its
+clock pin sits one branch ahead of the registers that it feeds and the
+gating checks time the enable. The check still counts the pairs beyond
+30 ps, the earlier rule, so that the change can be seen.
+
+``make port-skew`` now fails when the clock of ``u_lane_5`` is shifted by
+100 ps, and runs at SS and FF.
+
+The seventh pass under both rules
+---------------------------------
+
+The recorded build, read again with the new script (probe runs at SS and FF
+on the seventh pass's final netlists and SPEFs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers beyond the rule
+     - Worst offset from the mean
+     - Pairs beyond 30 ps
+   * - SS
+     - 27 of 8,774
+     - -106.7 ps (``busy_capture[5]``, ``u_lane_5``)
+     - 8,350 of 13,317 (8,362 of 13,329 with the 12 clock-gate pairs)
+   * - FF
+     - 137 of 8,776
+     - +84.6 ps (``free_capture[7]``, ``u_lane_7``)
+     - 7,904 of 13,732
+
+The partitions' own port registers all lie within the bound. Every register
+beyond it is a top register of the lane spines and captures near a
+partition (``free_capture``, ``busy_capture``, ``g_lane_spine[N]`` stages,
+``u_reset_spine`` stages, ``g_result_count[N]``), 64 to 107 ps early near
+columns 0, 1 and 2 and 93 to 100 ps late near column 3 at SS. At FF the
+tile spine stages near ``u_lane_0`` and ``u_lane_4`` read up to 75 ps late
+as well. This is the top tree's spread between regions, not the balance
+between the levels.
+
+Attempt 1: the tree stage
+-------------------------
+
+The top's CTS took each partition's arrival at its port registers from the
+partition's views, instead of the Liberty mean, and balanced ``tck`` like
+``clk``. It was judged on the route database, extracted there (no ECO or
+patch round), before paying for the later stages. Read by the new rule from
+that run's report, 130 top registers were beyond at SS, against 27 on the
+seventh pass's final database, and ``tck`` passes by a wide margin under
+either tree. The change does not reach the registers that miss, so it was
+dropped and the ECO and patch stages were not run.
+
+Attempt 2: threshold-voltage balance in the trim stage
+------------------------------------------------------
+
+After the last routing, the trim stage shifts each partition against the top
+with the buffers that serve its clock pin alone, then moves top leaf buffers
+one flavor at a time while the count beyond falls, keeping a swap only where
+the worst setup at SS and hold at FF stay at their floors. A first version
+held the partitions' registers to 28 ps of spread and read them all beyond;
+the flow then moved three partitions the wrong way, and a leaf swap took hold
+to 0.0 ps on a register-to-register path that the hold trim cannot mend. The
+second version plans with the flat spread (10 ps), replans the partitions when
+the top's shift is refused, and runs a hold pass before and after the
+balance.
+
+On the seventh pass's patch database (trim and final again, 12 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Registers beyond
+     - Worst
+   * - SS
+     - 22 of 8,778
+     - -102.2 ps (``busy_capture[5]``)
+   * - FF
+     - 93 of 8,776
+     - +84.6 ps (``free_capture[7]``)
+
+A swap moves a leaf by 4 to 8 ps, and the early registers need 40 ps or
+more. The balance was also judged at SS only, and its swaps on the loader
+tree left the FF figures nearly as they were.
+
+Attempt 3: delay buffers and taps before the last routing
+---------------------------------------------------------
+
