@@ -157,9 +157,9 @@ clean:
 # TESTS AND MODELS
 SIGNOFF = signoff run -j $(THREADS)
 
-.PHONY: test model-check unit-check bench-check coverage-check mutants-check flow-check early-check
+.PHONY: test model-check unit-check bench-check idle-enables coverage-check mutants-check flow-check early-check
 
-test: model-check unit-check reset-xcheck bench-check coverage-check mutants-check flow-check early-check
+test: model-check unit-check reset-xcheck bench-check idle-enables coverage-check mutants-check flow-check early-check
 	@echo "make test: all steps passed"
 
 # The generated cases must equal what the model writes now.
@@ -211,46 +211,78 @@ early-check:
 # must fail it first, so that a pass below means something.
 .PHONY: reset-xcheck reset-xcheck-netlist
 
-reset-xcheck:
-	mkdir -p build/reset_xcheck
-	$(PYTHON) scripts/reset_xcheck.py push_lane --fault tests/faults/slot_particle_reset.patch | tee build/reset_xcheck/fault.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL lane_busy" build/reset_xcheck/fault.log
-	@echo "reset check fails on the copy without the slot reset, as it must"
-	$(PYTHON) scripts/reset_xcheck.py push_lane fgp_array
+XCHECK ?= build/reset_xcheck
 
-# The netlist copy whose pin reset register feeds back its own output never leaves reset.
+reset-xcheck:
+	mkdir -p $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py push_lane --fault tests/faults/slot_particle_reset.patch --out $(XCHECK) | tee $(XCHECK)/fault.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL lane_busy" $(XCHECK)/fault.log
+	@echo "reset check fails on the copy without the slot reset, as it must"
+	$(PYTHON) scripts/reset_xcheck.py push_lane fgp_array --out $(XCHECK)
+
+# The netlist copy whose pin reset register feeds back its own output never leaves reset,
+# and the top netlist whose trst_n is never asserted never resets its TAP.
 reset-xcheck-netlist:
-	mkdir -p build/reset_xcheck
-	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --loop 'reset_pin$$_DFF_P_' | tee build/reset_xcheck/netlist_looped.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL lane_busy" build/reset_xcheck/netlist_looped.log
-	@echo "reset check fails on the netlist copy that never resets, as it must"
-	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v
-	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v
+	mkdir -p $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --loop 'reset_pin$$_DFF_P_' --out $(XCHECK) | tee $(XCHECK)/netlist_looped.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL lane_busy" $(XCHECK)/netlist_looped.log
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v --no-trst --out $(XCHECK) | tee $(XCHECK)/netlist_no_trst.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL result_out_tvalid" $(XCHECK)/netlist_no_trst.log
+	@echo "reset check fails on the netlist copy that never resets and on the top without trst_n, as it must"
+	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --out $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v --out $(XCHECK)
+
+# Clock gates and SRAM reads off while the array is idle, in the top bench on the RTL
+# with IDLE_ENABLES. Each sign-off mutant that only keeps a gate or reads on must fail it
+# first, in a copy of the RTL under $(IDLE).
+
+IDLE ?= build/idle_enables
+
+idle-enables:
+	mkdir -p $(IDLE)
+	! $(PYTHON) scripts/idle_enables.py --mutant 14 --out $(IDLE) > $(IDLE)/mutant_14.log 2>&1
+	grep -q "^FAIL mutant 14 .*clock gate u_gate_mbist enabled" $(IDLE)/mutant_14.log
+	! $(PYTHON) scripts/idle_enables.py --mutant 104 --out $(IDLE) > $(IDLE)/mutant_104.log 2>&1
+	grep -q "^FAIL mutant 104 .*SRAM u_lane_2.u_cache.u_bank_._a read" $(IDLE)/mutant_104.log
+	! $(PYTHON) scripts/idle_enables.py --mutant 108 --out $(IDLE) > $(IDLE)/mutant_108.log 2>&1
+	grep -q "^FAIL mutant 108 .*clock gate u_lane_6.u_\(root\|output\)_gate enabled" $(IDLE)/mutant_108.log
+	@echo "idle check fails on mutants 14, 104 and 108, as it must"
+	$(PYTHON) scripts/idle_enables.py --out $(IDLE)
 
 # NETLIST SIMULATIONS
 # Scan shift and memory test on the final netlists. A partition copy with one
 # flop cut out of chain 1 and one with the first lockup of chain 0 bypassed
-# must fail the scan check, and MBIST must flag the one macro with a stuck bit,
-# before the clean runs count.
+# must fail the scan check, and so must a run with scan_en pulsed low in the
+# middle of a shift cycle. MBIST must flag the one macro with a stuck bit, and
+# the top bench on the RTL must fail on its assertions when trst_n is never
+# asserted, before the clean runs count.
 .PHONY: scan-shift mbist-netlist
 
+NETSIM ?= build/netsim
+
 scan-shift:
-	mkdir -p build/netsim
-	$(PYTHON) scripts/scan_shift.py push_lane --damage skip --damage-chain 1 | tee build/netsim/scan_skip.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL chain  1: .*differs from" build/netsim/scan_skip.log
-	$(PYTHON) scripts/scan_shift.py push_lane --damage lockup --damage-chain 0 | tee build/netsim/scan_lockup.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^MISS push_lane chain 0: " build/netsim/scan_lockup.log
-	@echo "scan check fails on the damaged copies, as it must"
-	$(PYTHON) scripts/scan_shift.py push_lane
-	$(PYTHON) scripts/scan_shift.py fgp_array
+	mkdir -p $(NETSIM)
+	$(PYTHON) scripts/scan_shift.py push_lane --damage skip --damage-chain 1 --out $(NETSIM) | tee $(NETSIM)/scan_skip.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL chain  1: .*differs from" $(NETSIM)/scan_skip.log
+	$(PYTHON) scripts/scan_shift.py push_lane --damage lockup --damage-chain 0 --out $(NETSIM) | tee $(NETSIM)/scan_lockup.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^MISS push_lane chain 0: " $(NETSIM)/scan_lockup.log
+	$(PYTHON) scripts/scan_shift.py push_lane --break-protocol 100 --out $(NETSIM) | tee $(NETSIM)/scan_protocol.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL scan protocol: .*scan_en changed 8.000 ns after the shift-cycle boundary" $(NETSIM)/scan_protocol.log
+	@echo "scan check fails on the damaged copies and on scan_en pulsed mid shift cycle, as it must"
+	$(PYTHON) scripts/scan_shift.py push_lane --out $(NETSIM)
+	$(PYTHON) scripts/scan_shift.py fgp_array --out $(NETSIM)
 
 mbist-netlist:
-	mkdir -p build/netsim
-	$(PYTHON) scripts/mbist_netlist.py top lane --stuck | tee build/netsim/mbist_stuck.log; test $${PIPESTATUS[0]} -eq 1
-	grep -q "^FAIL top: .*(u_lane_6 macro 5)$$" build/netsim/mbist_stuck.log
-	grep -q "^FAIL push_lane alone: .*: macro 5$$" build/netsim/mbist_stuck.log
+	mkdir -p $(NETSIM)
+	$(PYTHON) scripts/mbist_netlist.py top lane --stuck --out $(NETSIM) | tee $(NETSIM)/mbist_stuck.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL top: .*(u_lane_6 macro 5)$$" $(NETSIM)/mbist_stuck.log
+	grep -q "^FAIL push_lane alone: .*: macro 5$$" $(NETSIM)/mbist_stuck.log
 	@echo "MBIST flags the macro with the stuck bit, as it must"
-	$(PYTHON) scripts/mbist_netlist.py top lane
+	$(PYTHON) scripts/mbist_netlist.py top --rtl --no-trst --out $(NETSIM) | tee $(NETSIM)/mbist_no_trst.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL top RTL, trst_n never asserted: .*failed assertions at rtl/top/lane_credits.v:42" $(NETSIM)/mbist_no_trst.log
+	@echo "the top bench fails on its assertions when trst_n is never asserted, as it must"
+	$(PYTHON) scripts/mbist_netlist.py top --rtl --out $(NETSIM)
+	$(PYTHON) scripts/mbist_netlist.py top lane --out $(NETSIM)
 
 # FLAT TIMING AND SKEW ACROSS THE LEVELS
 # A flat run without the SPEF of u_lane_5 must fail the annotation check, one
@@ -329,6 +361,74 @@ ir-check: $(ACTIVITY)
 	$(call physical_refusal,ir_scaled_damaged,$(AT_PARTITION) DATABASE=$(PHYSICAL_DIR)/damaged_grid.odb $(PHYSICAL) scripts/ir_scaled.tcl,ir_scaled)
 	$(call physical_run,ir_scaled_push_lane,$(AT_PARTITION) DATABASE=$(PARTITION_DB) $(PHYSICAL) scripts/ir_scaled.tcl)
 	$(call physical_run,ir_scaled_fgp_array,$(AT_TOP) DATABASE=$(TOP_DB) $(PHYSICAL) scripts/ir_scaled.tcl)
+
+# IR MAPS
+# The scaled IR run of both levels into IR_MAP_DIR, then one picture a level
+# and rail for runs/, each level's two on one colour scale.
+IR_MAP_DIR ?= build/ir_maps
+
+.PHONY: ir-maps
+
+ir-maps: $(ACTIVITY)
+	mkdir -p $(IR_MAP_DIR)
+	PHYSCRIPTS_DIR=$(IR_MAP_DIR) $(AT_PARTITION) DATABASE=$(PARTITION_DB) $(PHYSICAL) scripts/ir_scaled.tcl 2>&1 \
+	  | tee $(IR_MAP_DIR)/ir_scaled_push_lane.log | grep -E "^(PASS|FAIL) "; test $${PIPESTATUS[0]} -eq 0
+	PHYSCRIPTS_DIR=$(IR_MAP_DIR) $(AT_TOP) DATABASE=$(TOP_DB) $(PHYSICAL) scripts/ir_scaled.tcl 2>&1 \
+	  | tee $(IR_MAP_DIR)/ir_scaled_fgp_array.log | grep -E "^(PASS|FAIL) "; test $${PIPESTATUS[0]} -eq 0
+	for level in push_lane fgp_array; do \
+	  figures=$(IR_MAP_DIR)/ir_scaled_$${level}_6_final.txt; \
+	  read width height supply < <(awk '$$1 == "die_width_um" {w = $$2} $$1 == "die_height_um" {h = $$2} $$1 == "supply_v" {s = $$2} END {print w, h, s}' $$figures); \
+	  for rail in VDD VSS; do \
+	    $(PYTHON) scripts/ir_map.py --rail $$rail --die $$width $$height --blocks $(IR_MAP_DIR)/blocks_$${level}_6_final.csv \
+	      $(IR_MAP_DIR)/ir_$${level}_6_final_VDD.csv $(IR_MAP_DIR)/ir_$${level}_6_final_VSS.csv $$supply runs/ir_map_$${level}_$$rail.png || exit 1; \
+	  done; \
+	done
+
+# HANDOFF
+# GDS, LEF abstract, Liberty, netlists, SPEF, the SDC of every mode and the
+# scan chains of both levels, from the signed-off final databases, with a
+# manifest. The SDC read-back must refuse the committed SDC, which needs the
+# sign-off command's helpers, and the manifest a handoff without the top's FF
+# view, before the real runs count.
+HANDOFF = build/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs
+HANDOFF_MODES = func shift capture mbist
+AT_LEVEL = BLOCK=$$level BUILD_DIR=build/$$level HANDOFF_DIR=$(HANDOFF)/$$level HANDOFF_LOGS=$(HANDOFF_LOGS)
+# $(call sdc_check,SDC,FIGURES) reads an SDC back in sta on the handed-off netlist.
+sdc_check = BLOCK=$$level SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(1) HANDOFF_FIGURES=$(2) $(STA) scripts/handoff_sdc_check.tcl
+
+# $(call handoff_run,LOG,COMMAND) keeps the log and shows its end on a failure.
+handoff_run = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
+
+.PHONY: handoff
+
+handoff:
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF_LOGS) $(foreach level,$(BLOCKS),$(HANDOFF)/$(level))
+	$(PYTHON) scripts/handoff_manifest.py --start
+	for level in $(BLOCKS); do for suffix in gds v spef; do cp build/$$level/6_final.$$suffix $(HANDOFF)/$$level/$$level.$$suffix || exit 1; done; done
+	cp build/push_lane/views/push_lane.lef $(foreach corner,SS TT FF,build/push_lane/views/push_lane_$(corner).lib) $(HANDOFF)/push_lane/
+	for corner in SS TT FF; do \
+	  $(call handoff_run,views_fgp_array_$$corner,BLOCK=fgp_array BUILD_DIR=build/fgp_array HANDOFF_DIR=$(HANDOFF)/fgp_array VIEW_CORNER=$$corner $(OPENROAD) scripts/handoff_views.tcl); \
+	done
+	for level in $(BLOCKS); do $(call handoff_run,netlists_$$level,$(AT_LEVEL) $(OPENROAD) scripts/handoff_netlists.tcl); done
+	level=push_lane mode=func; ! $(call sdc_check,constraints/push_lane.sdc,/dev/null) > $(HANDOFF_LOGS)/sdc_committed.log 2>&1
+	grep -q "^FAIL sdc push_lane func: constraints/push_lane.sdc line [0-9]*: set is not an SDC command" $(HANDOFF_LOGS)/sdc_committed.log
+	@echo "SDC read-back refuses the committed SDC, which needs the sign-off helpers, as it must"
+	for level in $(BLOCKS); do for mode in $(HANDOFF_MODES); do \
+	  $(call handoff_run,sdc_$${level}_$$mode,$(AT_LEVEL) SIGNOFF_MODE=$$mode $(OPENROAD) scripts/handoff_sdc.tcl); \
+	  $(call sdc_check,$(HANDOFF)/$$level/sdc/$${level}_$$mode.sdc,$(HANDOFF_LOGS)/$${level}_$$mode.figures) \
+	    > $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log 2>&1; \
+	  grep "^PASS sdc $$level $$mode:" $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log || { tail -5 $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log; exit 1; }; \
+	done; done
+	$(PYTHON) scripts/handoff_scan.py push_lane --netlist $(HANDOFF)/push_lane/push_lane.v --order build/push_lane/scan_order.csv \
+	  --out $(HANDOFF)/push_lane/scan
+	$(PYTHON) scripts/handoff_scan.py fgp_array --netlist $(HANDOFF)/fgp_array/fgp_array.v --order build/fgp_array/scan_order.csv \
+	  --partition push_lane $(HANDOFF)/push_lane/push_lane.v build/push_lane/scan_order.csv --out $(HANDOFF)/fgp_array/scan
+	! $(PYTHON) scripts/handoff_manifest.py --omit fgp_array/fgp_array_FF.lib --out $(HANDOFF_LOGS)/manifest_omitted.csv > $(HANDOFF_LOGS)/manifest_omitted.log 2>&1
+	grep -q "^FAIL manifest: fgp_array/fgp_array_FF.lib is missing" $(HANDOFF_LOGS)/manifest_omitted.log
+	@echo "manifest fails without the top's FF view, as it must"
+	$(PYTHON) scripts/handoff_manifest.py --out $(HANDOFF)/manifest.csv
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each,

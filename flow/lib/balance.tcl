@@ -190,18 +190,27 @@ proc balance_violations {groups top_limit partition_limit} {
   set over 0
   set wants [dict create]
   dict for {name group} $groups {
-    lassign $group pin count inside tops
-    set partition_arrival [expr {[balance_arrival $pin] + $inside}]
-    set arrivals [lmap top $tops {balance_arrival $top}]
-    set mean [expr {($count * $partition_arrival + [tcl::mathop::+ {*}$arrivals]) / double($count + [llength $arrivals])}]
-    if {abs($partition_arrival - $mean) > $partition_limit} {
-      incr over $count
-    }
-    foreach top $tops arrival $arrivals {
-      set offset [expr {$arrival - $mean}]
-      if {abs($offset) > $top_limit} {
-        incr over
-        dict set wants [get_full_name $top] [expr {$offset > 0 ? -1 : 1}]
+    lassign $group pin count inside tops fast_inside
+    # Late arrivals stand for SS and early ones for FF, where the early
+    # arrival is the smallest over the corners.
+    foreach property {arrival_max_rise arrival_min_rise} offset_inside [list $inside $fast_inside] {
+      set partition_arrival [expr {[get_property $pin $property] + $offset_inside}]
+      set arrivals [lmap top $tops {get_property $top $property}]
+      set mean [expr {($count * $partition_arrival + [tcl::mathop::+ {*}$arrivals]) / double($count + [llength $arrivals])}]
+      if {abs($partition_arrival - $mean) > $partition_limit} {
+        incr over $count
+      }
+      foreach top $tops arrival $arrivals {
+        set offset [expr {$arrival - $mean}]
+        if {abs($offset) > $top_limit} {
+          incr over
+          set top_name [get_full_name $top]
+          set way [expr {$offset > 0 ? -1 : 1}]
+          if {[dict exists $wants $top_name] && [dict get $wants $top_name] != $way} {
+            set way 0
+          }
+          dict set wants $top_name $way
+        }
       }
     }
   }
@@ -258,11 +267,14 @@ proc balance_leaves {port groups shared top_limit partition_limit setup_floor ho
   }
   puts "balance $port: $kept leaf swaps, $over registers beyond after them"
   dict for {name way} $wants {
-    puts [format "balance %s: still beyond %s, to move %s" $port $name [expr {$way > 0 ? "later" : "earlier"}]]
+    puts [format "balance %s: still beyond %s, to move %s" $port $name [expr {$way > 0 ? "later" : ($way < 0 ? "earlier" : "both ways at SS and FF")}]]
   }
 }
 
-proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
+# The clock on a port, each partition's pin on its tree with the buffers
+# above it, and the top registers on the clock's paths into and out of each
+# partition, or an empty list
+proc balance_pairs {port} {
   global hard_blocks
   set db_block [ord::get_db_block]
   set clock_name ""
@@ -275,14 +287,8 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   }
   if {$clock_name eq ""} {
     flow_fail "balance $port: no clock on the port"
-    return
+    return {}
   }
-  set limit [expr {max($floor, $fraction * 1e12 * [[sta::find_clock $clock_name] period])}]
-  set top_limit [expr {$limit - $margin}]
-  set partition_limit [expr {$limit - $margin - $spread}]
-  puts [format "balance %s: registers within %.1f ps of their mean, %.1f ps planned for the top's and %.1f ps for the partitions'" \
-          $port $limit $top_limit $partition_limit]
-
   # PARTITION PINS ON THIS CLOCK
   set partitions [dict create]
   foreach inst [$db_block getInsts] {
@@ -300,7 +306,7 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   }
   if {![dict size $partitions]} {
     flow_fail "balance $port: no partition pin on its tree"
-    return
+    return {}
   }
 
   # PAIRS
@@ -332,10 +338,45 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
     set top_pins [lmap pin [lsort -unique $top_pins] {expr {[string match "$name/*" $pin] ? [continue] : $pin}}]
     if {![llength $top_pins]} {
       flow_fail "balance $port: no top register meets $name"
-      return
+      return {}
     }
     dict set registers $name [lmap pin $top_pins {get_pins $pin}]
   }
+
+  return [list $clock_name $partitions $registers]
+}
+
+# Count and mean late and early arrival of the port registers behind a
+# partition pin at a corner, from the views stage
+proc balance_inside {iterm {corner SS}} {
+  global hard_blocks
+  set master [lindex $hard_blocks 0]
+  set path build/$master/views/${master}_$corner.clock
+  set channel [open $path]
+  set view_lines [split [string trim [read $channel]] "\n"]
+  close $channel
+  set pin_name [[$iterm getMTerm] getName]
+  foreach line $view_lines {
+    if {[lindex $line 0] eq $pin_name} {
+      return [lrange $line 1 3]
+    }
+  }
+  flow_fail "balance: no port register arrival for $pin_name in $path"
+  return {}
+}
+
+proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
+  set db_block [ord::get_db_block]
+  set found [balance_pairs $port]
+  if {![llength $found]} {
+    return
+  }
+  lassign $found clock_name partitions registers
+  set limit [expr {max($floor, $fraction * 1e12 * [[sta::find_clock $clock_name] period])}]
+  set top_limit [expr {$limit - $margin}]
+  set partition_limit [expr {$limit - $spread}]
+  puts [format "balance %s: registers within %.1f ps of their mean, %.1f ps planned for the top's and %.1f ps for the partitions'" \
+          $port $limit $top_limit $partition_limit]
 
   # KNOBS
   # A partition's knob is the buffers above its pin that serve it alone, the
@@ -373,26 +414,15 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
           [join [lmap inst $top_knob {$inst getName}] " "] $top_low $top_high [llength $top_pins]]
 
   # PARTITION ARRIVALS AND REACH
-  set master [lindex $hard_blocks 0]
-  set channel [open build/$master/views/${master}_SS.clock]
-  set view_lines [split [string trim [read $channel]] "\n"]
-  close $channel
   set plan [dict create]
   dict for {name item} $partitions {
     lassign $item iterm ancestors
     set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set pin_name [[$iterm getMTerm] getName]
-    set inside ""
-    foreach line $view_lines {
-      if {[lindex $line 0] eq $pin_name} {
-        set count [lindex $line 1]
-        set inside [lindex $line 2]
-      }
-    }
-    if {$inside eq ""} {
-      flow_fail "balance $port: no port register arrival for $pin_name in build/$master/views/${master}_SS.clock"
+    set view_figures [balance_inside $iterm]
+    if {![llength $view_figures]} {
       return
     }
+    lassign $view_figures count inside
     set knob [balance_own_chain $iterm]
     set low 0.0
     set high 0.0
@@ -500,7 +530,8 @@ proc balance_clock {port floor fraction margin spread setup_floor hold_floor} {
   set groups [dict create]
   dict for {name item} $plan {
     lassign $item pin knob inside low high over_at count
-    dict set groups $name [list $pin $count $inside [dict get $registers $name]]
+    lassign [balance_inside [lindex [dict get $partitions $name] 0] FF] fast_count fast_late fast_early
+    dict set groups $name [list $pin $count $inside [dict get $registers $name] $fast_early]
   }
   set fixed [concat $shared [lmap inst $top_knob {$inst getName}]]
   balance_leaves $port $groups $fixed $top_limit $partition_limit $setup_floor $hold_floor
