@@ -96,3 +96,40 @@ tree left the FF figures nearly as they were.
 Attempt 3: delay buffers and taps before the last routing
 ---------------------------------------------------------
 
+The third attempt acted before the last routing, where new cells can still
+be placed and wired. In the patch stage, a top register of a partition's
+group more than 45 ps early got up to four BUFx2 RVT delay buffers of its
+own on its clock pin, and one more than 45 ps late was tapped up the tree one
+level at a time where its leaf was a buffer with other loads. The trim
+stage's balance then judged SS on late and FF on early arrivals.
+
+On the seventh pass's ECO database the stage placed 110 delay buffers and
+moved 9 taps, and its estimate took the registers beyond 45 ps from 182 to
+102. The resizer then added 153 hold buffers (93 in the recorded patch) and
+the block routed clean, but the extracted timing after routing read:
+
+::
+
+   trim: before, SS setup -0.5 ps, FF hold -30.5 ps
+   FLOW CHECK FAILED: hold at collector_rst_n[2]$_DFF_P_/SI is still -30.5 ps at FF
+   FLOW CHECK FAILED: setup at SS is -0.5 ps after the trim
+
+The patch stage judges its new clock nets without wires, so the delayed
+registers' scan and data paths were repaired on estimates that routing did
+not keep. The trim could not mend a register-to-register scan path, and the
+run was stopped there, so its skew was not measured. The patch stage's taps
+were left out of the flow.
+
+What limits it
+--------------
+
+The misses are single top registers placed next to a partition, on leaves
+whose latency differs by region by 100 ps or more from the spine registers
+that dominate each group's mean. Threshold-voltage swaps move them by a few
+ps, and buffers added after the tree is routed cost hold on their scan
+neighbours. The cause is in the top's tree stage, which balances each clock
+net's sinks to its own target but not the spine and capture registers of
+one partition to one another. The next step is at CTS: the top registers of
+each partition's group clustered on one branch with its partition pin, or
+given one insertion target, then judged on the route database before the
+ECO and patch stages.
