@@ -135,6 +135,12 @@ $(BUILD_DIR)/views/$(BLOCK)_%.lib: $(STAMPS)/views.sha | $(BUILD_DIR)/6_final.od
 picture:
 	$(PYTHON_EXE) scripts/layout_picture.py build/fgp_array/6_final.gds runs/fgp_array_final.png 1800 480
 
+# Floorplan picture of the top for the README (scripts/floorplan_picture.py)
+.PHONY: floorplan-picture
+floorplan-picture:
+	$(PYTHON_EXE) scripts/floorplan_picture.py build/fgp_array/6_final.def build/push_lane/6_final.def \
+	  build/push_lane/views/push_lane.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef runs/fgp_array_floorplan.png 1800 480
+
 # Floorplan and scan targets, on the placed database
 check-floorplan: | $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG)/check_floorplan.log | grep -E "^(PASS|FAIL|OPEN)|floorplan:"; test $${PIPESTATUS[0]} -eq 0

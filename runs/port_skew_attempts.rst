@@ -74,24 +74,37 @@ second version plans with the flat spread (10 ps), replans the partitions when
 the top's shift is refused, and runs a hold pass before and after the
 balance.
 
-On the seventh pass's patch database (trim and final again, 12 threads):
+With the second version, also judging FF on early arrivals, the trim and
+final stages ran again on the seventh pass's patch database (12 threads).
+The balance refused the top's trunk shift of 28 ps (setup would fall to
+6.8 ps), moved ``u_lane_4`` by 22 ps and swapped 27 top leaves, 30 clock
+buffers in all. The flow's timing after the trim read SS setup +11.4 ps and
+FF hold +3.3 ps, against +10.3 and +3.3 ps on the seventh pass. The own
+check on its final netlist and SPEF:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Registers beyond
-     - Worst
+     - Seventh pass
+     - Attempt 2
+     - Worst, attempt 2
+     - Pairs beyond 30 ps, attempt 2
    * - SS
-     - 22 of 8,778
-     - -102.2 ps (``busy_capture[5]``)
+     - 27 of 8,774
+     - 24 of 8,778
+     - +104.1 ps (``free_capture[7]``, ``u_lane_7``)
+     - 8,765 of 13,317
    * - FF
-     - 93 of 8,776
-     - +84.6 ps (``free_capture[7]``)
+     - 137 of 8,776
+     - 34 of 8,776
+     - +86.0 ps (``free_capture[7]``)
+     - 7,989 of 13,732
 
-A swap moves a leaf by 4 to 8 ps, and the early registers need 40 ps or
-more. The balance was also judged at SS only, and its swaps on the loader
-tree left the FF figures nearly as they were.
+FF gained most, because the loader tree's leaves near ``u_lane_0`` and
+``u_lane_4`` moved back. At SS the same registers stay beyond: a swap moves
+a leaf by 4 to 8 ps, and they need 20 to 45 ps more. This build is the one
+recorded in ``runs/fgp_array_balance.rst``.
 
 Attempt 3: delay buffers and taps before the last routing
 ---------------------------------------------------------
