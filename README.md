@@ -11,28 +11,38 @@ B components with cubic B-spline weights from a double-buffered tile cache of
 eight `fakeram7_256x32` macros and pushes on one FP32 fused multiply-add
 pipeline. The kit is ASAP7 and the core clock is 800 MHz.
 
-![fgp_array after routing](runs/fgp_array_final.png)
+![fgp_array floorplan](runs/fgp_array_floorplan.png)
 
-Both levels pass the sign-off command: `SIGNOFF PASS push_lane: 28 passed`
-on the partition's fixed-date GDS (`runs/push_lane_pass6_signoff.txt`) and
-`SIGNOFF PASS fgp_array: 29 passed` on the top's seventh pass
-(`runs/fgp_array_signoff.txt`). A clean checkout of commit 57f7304 rebuilt
-both levels to the same databases, netlists, views and GDS, and passed again
-(`SIGNOFF PASS fgp_array: 30 passed`, `runs/clean_signoff.rst`).
+The floorplan of the top, drawn from the final DEFs (`make floorplan-picture`):
+eight partitions in two rows with their SRAM macros along the outer edges,
+the spine between the rows, and the west block at the left edge. The top's
+own cells are grey. `runs/fgp_array_final.png` shows the routed GDS.
+
+The current build repeats the seventh pass up to its patch stage and then
+balances the top's clock against each partition's port registers in the
+trim stage (`runs/fgp_array_balance.rst`). On that build the partition reads
+`SIGNOFF PASS push_lane: 29 passed` (`runs/balance_push_lane_signoff.txt`).
+The top's run passed 28 checks and failed `levels`, because it was started
+while the partition's run was still going and judged the levels first
+(`runs/balance_fgp_array_signoff_first.txt`). `levels` alone passed on the
+same build once the partition's run had finished (`--only levels`), and a
+whole run of the top again is recorded in `runs/balance_signoff.rst`. The
+seventh pass itself passed at both levels, also from a clean checkout
+(`runs/clean_signoff.rst`).
 
 The design is **not signed off** as a whole, because one of the project's
-own checks fails: the port-register skew across the levels
-(`runs/port_skew_SS.txt`, cause in `runs/port_skew_cause.rst`).
-`signoff/pending` lists it with its figure. The RTL is frozen at commit
-81e768a.
+own checks fails after three attempts: the port-register skew across the
+levels, with 24 registers at SS and 34 at FF beyond 62.5 ps of their
+partition group's mean (`runs/port_skew_attempts.rst`). `signoff/pending`
+lists it with its figure. The RTL is frozen at commit 81e768a.
 
 ## Targets and results
 
-Partition figures come from its recorded sign-off run
-(`runs/push_lane_signoff.txt`) on the database of `runs/push_lane_final.rst`,
-top figures from `runs/fgp_array_signoff.txt` on the database of
-`runs/fgp_array_final.rst` (seventh pass). The own checks ran on those two
-databases.
+Partition figures come from its sign-off run on the current build
+(`runs/balance_push_lane_signoff.txt`), top figures from the top's run on
+that build (`runs/balance_fgp_array_signoff_first.txt`), and the own checks
+ran on the same databases. The partition's databases are the seventh pass's
+(`runs/push_lane_final.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -43,14 +53,14 @@ databases.
 | Coverage, lines and branches | at least 90% | 98.9% and 98.3% (partition), 99.1% and 97.9% (top) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | partition 29 and 20, top 27 and 18 | sign-off `mutants` |
 | Size at `MAC_LANES` = 4 | plan estimate of about 254,000 cells (8 x 30,000 + 14,000) and 64 macros | 393,304 cells after synthesis (8 x 46,114 + 24,392, `synth_cells`), 365,208 without buffers and ties (`all_levels_cells`), 431,819 placed; 64 macros | sign-off `size` and `levels`, `make slvt-check` |
-| Partition outline (goal `die_area_um2`) | at most 18,896 um2 | 18,895.68 um2 (194.4 x 97.2 um) | sign-off `placement`, `runs/push_lane_signoff.txt` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `runs/push_lane_signoff.txt` |
+| Partition outline (goal `die_area_um2`) | at most 18,896 um2 | 18,895.68 um2 (194.4 x 97.2 um), goal judged and met | sign-off `goals`, `runs/balance_push_lane_signoff.txt` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/balance_push_lane_signoff.txt` |
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% | `make utilization-check` |
-| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the seventh pass's netlists, with `scan_en` changed and `scan_out` sampled only on 10 ns shift-cycle boundaries | placement stage, `make scan-shift`, `runs/scan_protocol.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/fgp_array_signoff.txt` |
-| Top setup, every mode | met | +11.1 ps (flow final +10.3 ps at SS) | sign-off `slack` |
-| Top hold, every mode | met | +2.2 ps (flow final +3.3 ps at FF) | sign-off `slack` |
+| Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the final netlists, with `scan_en` changed and `scan_out` sampled only on 10 ns shift-cycle boundaries | placement stage, `make scan-shift`, `runs/scan_protocol.rst` |
+| Top sign-off | SIGNOFF PASS | 28 checks passed, `levels` failed for the order of the runs and passed alone afterwards | `runs/balance_fgp_array_signoff_first.txt`, `runs/balance_signoff.rst` |
+| Top setup, every mode | met | +19.3 ps (flow final +21.6 ps at SS; seventh pass +11.1 ps) | sign-off `slack` |
+| Top hold, every mode | met | +1.5 ps (flow final +3.3 ps at FF; seventh pass +2.2 ps) | sign-off `slack` |
 | Top slew | 320 ps | met on every pin in every mode and corner | sign-off `electrical` |
 | Top clock-pin slew at TT | 60 ps | 32.2 ps | sign-off `clocks` |
 | Top DRC, LVS, routing, grid, crossings, levels | clean | pass | sign-off |
@@ -59,9 +69,9 @@ databases.
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged; on the RTL in Icarus 5,920 cycles with no failed assertion | `make mbist-netlist`, `runs/mbist_bench_rtl.rst` |
 | Idle clock gates and SRAM reads | off when idle | all 12 bench runs pass with the check; sign-off mutants 14, 104 and 108 each fail it | `make idle-enables`, `runs/idle_enables.rst` |
-| Flat timing across the levels | met | met in every mode: setup +7.0 ps (capture, SS), hold +2.2 ps (FF) | `make flat-timing`, `runs/flat_timing.txt` |
-| Port-register skew across the levels | each partition's port registers and the top's registers at the other end within 5% of the period or 30 ps of their common mean (62.5 ps for `clk`) | not measured under this rule; under the earlier rule of 30 ps a pair, 8,362 of 13,329 pairs beyond at SS, worst -228.1 ps; FF not run | `make port-skew` (open), `runs/port_skew_SS.txt` |
-| Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels, and on the seventh pass's final netlists (partition 7 of 7 outputs, top 5 of 5) | `make reset-xcheck`, `make reset-xcheck-netlist`, `runs/reset_xcheck.rst` |
+| Flat timing across the levels | met | met in every mode: setup +7.1 ps (capture, SS), hold +1.5 ps (func, FF) | `make flat-timing`, `runs/flat_timing.txt` |
+| Port-register skew across the levels | each partition's port registers and the top's registers at the other end within 5% of the period or 30 ps of their common mean (62.5 ps for `clk`), at SS and FF | 24 of 8,778 registers beyond at SS, worst +104.1 ps; 34 of 8,776 at FF, worst +86.0 ps (seventh pass: 27 and 137); pairs beyond 30 ps, the earlier rule: 8,765 of 13,317 at SS | `make port-skew` (open), `runs/port_skew_SS.txt`, `runs/port_skew_FF.txt` |
+| Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels, and on the final netlists (partition 7 of 7 outputs, top 5 of 5) | `make reset-xcheck`, `make reset-xcheck-netlist`, `runs/reset_xcheck.rst` |
 
 ## Closed and open
 
@@ -71,17 +81,31 @@ across the levels. How each pass got there is in `runs/history.rst`.
 
 Open:
 
-- Port-register skew across the levels. The misses come from where each
-  partition's clocks arrive: the top balances against the partition's
-  Liberty mean (390 ps at SS) where its port registers sit at 425 ps, the
-  test clock is not balanced (about 90 ps between the outer and inner
-  columns), and routing moves each column's clock pins by -17 to +29 ps from
-  the CTS estimate. A top rebuilt from CTS with the port-register arrival
-  and a balanced `tck` read 2,201 of 11,798 pairs beyond 30 ps on its route
-  database, before its ECO and patch stages (`runs/port_skew_cause.rst`).
+- Port-register skew across the levels, after three attempts
+  (`runs/port_skew_attempts.rst`). Every register beyond the rule is a
+  single top register of the lane spines and captures next to a partition
+  (`free_capture`, `busy_capture`, lane spine and reset spine stages), on
+  leaves whose latency differs by region from the spine registers that set
+  each group's mean. The partitions' own registers lie within the bound.
+  Balancing the tree stage against the port registers did not reach them,
+  threshold-voltage swaps in the trim stage took FF from 137 to 34 and SS
+  from 27 to 24, and delay buffers before the last routing cost hold
+  (-30.5 ps on a scan path) and were dropped. The next step is in the top's
+  tree stage.
+- The top's whole sign-off run on the current build, with `levels` judged
+  after the partition's run (`runs/balance_signoff.rst`).
+- Slew into the partitions. The views stage now gives every input pin of
+  the partition's views a 320 ps limit (`runs/views_slew.rst`), and the
+  top's timing then sees 5 pins at 368 to 380 ps at SS. The top has not
+  been built with those views yet, so the repair of those nets and the
+  sign-off's verdict on them are open.
 
 Weaknesses that we found and list:
 
+- The clock balance's leaf swaps cost hold: the top's sign-off hold fell
+  from +2.2 to +1.5 ps and flat hold from +2.2 to +1.5 ps at FF, while the
+  flow's own timing read +3.3 ps before and after, the floor that the
+  balance held. Setup rose from +11.1 to +19.3 ps.
 - The flow's SDC times func with `scan_en` and `test_mode` free and a
   multicycle of 8 from them and to `scan_out`. It rests on the test protocol
   (these pins change only at 10 ns shift-cycle boundaries). The benches now
@@ -95,12 +119,6 @@ Weaknesses that we found and list:
   sources them. The script fails when that helper is not found or the
   filter finds no register on either side, but a change in what the helper
   returns could still pass unseen.
-- The partitions' views carry no slew limit on their pins, so sign-off does
-  not judge the slew that the top drives into them. The patch stage holds
-  them to 320 ps where it adds repeaters; on the seventh pass's final top,
-  5 partition pins read 368 to 380 ps at SS, worst
-  `u_lane_7/tile_write_data[48]` at 379.5 ps (probe session with a 320 ps
-  limit set on every pin, `runs/fgp_array_final.rst`).
 - The patch stage moves global route guides along the edge strips after the
   global router has counted its congestion, so only the detailed router
   judges the room there; it routed the three moved runs with 0 violations.
