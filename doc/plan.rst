@@ -629,6 +629,12 @@ their mean. The same bound holds across the levels:
 extracted wires. It also reports the number of register pairs more than
 30 ps apart, which was the earlier rule.
 
+The partition's views stage writes the mean clock arrival at its port
+registers for each clock pin. After the last routing, the top's trim stage
+balances its clock against it by threshold-voltage swaps of clock buffers,
+with no new wire. It keeps a swap only where the worst setup at SS and hold
+at FF stay at their floors.
+
 Idle power
 ~~~~~~~~~~
 
