@@ -41,8 +41,10 @@ lists it with its figure. The RTL is frozen at commit 81e768a.
 Partition figures come from its sign-off run on the current build
 (`runs/balance_push_lane_signoff.txt`), top figures from the top's run on
 that build (`runs/balance_fgp_array_signoff_first.txt`), and the own checks
-ran on the same databases. The partition's databases are the seventh pass's
-(`runs/push_lane_final.rst`).
+ran on the same databases. The build comes from the flow of commit 9439687,
+12 threads, and the partition's databases are the seventh pass's
+(`runs/push_lane_final.rst`). The views' input-pin slew limit came later
+(`runs/views_slew.rst`) and has not been built.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
