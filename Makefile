@@ -146,7 +146,7 @@ check-floorplan: | $(BUILD_DIR)/3_place.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(LOG)/check_floorplan.log | grep -E "^(PASS|FAIL|OPEN)|floorplan:"; test $${PIPESTATUS[0]} -eq 0
 
 ifeq ($(BLOCK),fgp_array)
-$(HARD_VIEWS) build/push_lane/6_final.gds &: FORCE
+$(HARD_VIEWS) $(HARD_CLOCKS) build/push_lane/6_final.gds &: FORCE
 	$(MAKE) views final BLOCK=push_lane RTL_FILES="$(call rtl_files,push_lane)"
 endif
 
