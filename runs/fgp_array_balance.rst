@@ -60,3 +60,19 @@ The own check's summaries are ``runs/port_skew_SS.txt`` and
 and ``runs/port_skew_FF_seventh.txt`` (the seventh pass read by the same
 script). The three attempts and what limits the rule are in
 ``runs/port_skew_attempts.rst``.
+
+A build from an empty folder
+----------------------------
+
+This build started from a copy of the seventh pass's folder, where the
+partition's clock arrival files already stood. A top started from an empty
+folder at commit 170e658 stopped at once:
+
+::
+
+   make: *** No rule to make target 'build/fgp_array/stamps/trim.sha', needed by ...
+
+The trim stage's inputs name those files, and the top's Makefile had no
+rule for them. They are now made with the partition's views (commit
+ca8a960), and such a build runs past that point. It has not yet run to the
+end.
