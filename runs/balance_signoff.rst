@@ -20,7 +20,7 @@ Sign-off runs
    * - ``signoff run -j 1 signoff/fgp_array.toml --only levels``, after the partition's run
      - ``PASS levels 1 of 1 items passed``, ``SIGNOFF PARTIAL``
    * - ``signoff run -j 14 signoff/fgp_array.toml --record``, after the partition's run
-     - see below
+     - ``SIGNOFF PASS fgp_array: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`` (``runs/balance_fgp_array_signoff.txt``)
 
 The first top run judged ``levels`` at its start, before the partition's
 run had written its report:
@@ -36,8 +36,10 @@ figures were not kept in ``runs/signoff.csv``. The partition's figures equal
 the clean build's but for power, 33.744 mW against 33.519 mW, since the
 benches' stimulus changed (``trst_n`` before ``rst_n``).
 
-Top figures from the first run: setup +19.3 ps and hold +1.5 ps over every
-mode and corner (seventh pass +11.1 and +2.2 ps), wire 453,130 um.
+The whole top run after the partition's passed with ``levels`` judged, and
+wrote its figures to ``runs/signoff.csv``: setup +19.3 ps and hold +1.5 ps
+over every mode and corner (seventh pass +11.1 and +2.2 ps), 277.38 mW
+(275.46 mW), wire 453,130 um.
 
 Own checks
 ----------

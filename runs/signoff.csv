@@ -8,11 +8,11 @@ fgp_array,core_area_um2,184289
 fgp_array,die_area_um2,186587
 fgp_array,excepted_endpoints,1437
 fgp_array,exceptions,18
-fgp_array,hold_slack_ns,0.002173
+fgp_array,hold_slack_ns,0.001452
 fgp_array,max_delays_ns,51.25
 fgp_array,period_ns,1.25
-fgp_array,power_mw,275.457
-fgp_array,setup_slack_ns,0.011129
+fgp_array,power_mw,277.383
+fgp_array,setup_slack_ns,0.019285
 fgp_array,synth_cells,24392
 fgp_array,timed_endpoints,50310
 fgp_array,wire_length_um,453130

@@ -20,15 +20,11 @@ own cells are grey. `runs/fgp_array_final.png` shows the routed GDS.
 
 The current build repeats the seventh pass up to its patch stage and then
 balances the top's clock against each partition's port registers in the
-trim stage (`runs/fgp_array_balance.rst`). On that build the partition reads
-`SIGNOFF PASS push_lane: 29 passed` (`runs/balance_push_lane_signoff.txt`).
-The top's run passed 28 checks and failed `levels`, because it was started
-while the partition's run was still going and judged the levels first
-(`runs/balance_fgp_array_signoff_first.txt`). `levels` alone passed on the
-same build once the partition's run had finished (`--only levels`), and a
-whole run of the top again is recorded in `runs/balance_signoff.rst`. The
-seventh pass itself passed at both levels, also from a clean checkout
-(`runs/clean_signoff.rst`).
+trim stage (`runs/fgp_array_balance.rst`). On that build both levels pass
+the sign-off command: `SIGNOFF PASS push_lane: 29 passed`
+(`runs/balance_push_lane_signoff.txt`) and, run after it,
+`SIGNOFF PASS fgp_array: 29 passed` with `levels` judged
+(`runs/balance_fgp_array_signoff.txt`, `runs/balance_signoff.rst`).
 
 The design is **not signed off** as a whole, because one of the project's
 own checks fails after three attempts: the port-register skew across the
@@ -40,7 +36,7 @@ lists it with its figure. The RTL is frozen at commit 81e768a.
 
 Partition figures come from its sign-off run on the current build
 (`runs/balance_push_lane_signoff.txt`), top figures from the top's run on
-that build (`runs/balance_fgp_array_signoff_first.txt`), and the own checks
+that build (`runs/balance_fgp_array_signoff.txt`), and the own checks
 ran on the same databases. The build comes from the flow of commit 9439687,
 12 threads, and the partition's databases are the seventh pass's
 (`runs/push_lane_final.rst`). The views' input-pin slew limit came later
@@ -60,7 +56,7 @@ ran on the same databases. The build comes from the flow of commit 9439687,
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% | `make utilization-check` |
 | Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the final netlists, with `scan_en` changed and `scan_out` sampled only on 10 ns shift-cycle boundaries | placement stage, `make scan-shift`, `runs/scan_protocol.rst` |
-| Top sign-off | SIGNOFF PASS | 28 checks passed, `levels` failed for the order of the runs and passed alone afterwards | `runs/balance_fgp_array_signoff_first.txt`, `runs/balance_signoff.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `levels` judged | `runs/balance_fgp_array_signoff.txt` |
 | Top setup, every mode | met | +19.3 ps (flow final +21.6 ps at SS; seventh pass +11.1 ps) | sign-off `slack` |
 | Top hold, every mode | met | +1.5 ps (flow final +3.3 ps at FF; seventh pass +2.2 ps) | sign-off `slack` |
 | Top slew | 320 ps | met on every pin in every mode and corner | sign-off `electrical` |
@@ -94,8 +90,6 @@ Open:
   from 27 to 24, and delay buffers before the last routing cost hold
   (-30.5 ps on a scan path) and were dropped. The next step is in the top's
   tree stage.
-- The top's whole sign-off run on the current build, with `levels` judged
-  after the partition's run (`runs/balance_signoff.rst`).
 - Slew into the partitions. The views stage now gives every input pin of
   the partition's views a 320 ps limit (`runs/views_slew.rst`), and the
   top's timing then sees 5 pins at 368 to 380 ps at SS. The top has not
