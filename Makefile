@@ -180,6 +180,7 @@ model-check:
 
 unit-check:
 	$(PYTHON) tests/unit/gds_dates_test.py
+	$(PYTHON) tests/unit/release_record_test.py
 	$(PYTHON) tests/unit/push_unit_test.py
 	tests/unit/run_push_lane.sh
 
@@ -315,7 +316,10 @@ port-skew:
 	! env $(FLAT_ENV) TIMING_CORNER=SS TIMING_OUT=build/flat/skew_shifted PORT_SKEW_SHIFT="u_lane_5 100" $(STA) scripts/port_skew.tcl > build/flat/skew_shifted/port_skew.log 2>&1
 	grep -q "^FAIL port skew SS" build/flat/skew_shifted/port_skew.log
 	@echo "port skew fails with the clock of u_lane_5 shifted, as it must"
-	for corner in SS FF; do env $(FLAT_ENV) TIMING_CORNER=$$corner TIMING_OUT=build/flat/skew $(STA) scripts/port_skew.tcl > build/flat/skew/port_skew_$$corner.log 2>&1 || { grep "^FAIL" build/flat/skew/port_skew_$$corner.log; exit 1; }; done
+	status=0; for corner in SS FF; do \
+	  env $(FLAT_ENV) TIMING_CORNER=$$corner TIMING_OUT=build/flat/skew $(STA) scripts/port_skew.tcl > build/flat/skew/port_skew_$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) " build/flat/skew/port_skew_$$corner.log || { echo "FAIL port skew $$corner: no verdict in build/flat/skew/port_skew_$$corner.log"; status=1; }; \
+	done; exit $$status
 
 # PHYSICAL TARGETS
 # Utilization, SLVT share, idle power and scaled static IR drop on the final
@@ -332,7 +336,8 @@ ACTIVITY = $(PHYSICAL_DIR)/workload/activity.txt
 # $(call physical_run,LOG,COMMAND) keeps the log and shows the verdict line.
 physical_run = $(2) 2>&1 | tee $(PHYSICAL_DIR)/$(1).log | grep -E "^(PASS|FAIL) "; test $${PIPESTATUS[0]} -eq 0
 # $(call physical_refusal,LOG,COMMAND,CHECK) must fail with figures.
-physical_refusal = $(2) > $(PHYSICAL_DIR)/$(1).log 2>&1; test $$? -eq 1 && grep -E "^FAIL $(3) " $(PHYSICAL_DIR)/$(1).log | grep -v "could not run\|no database\|no partition figures"
+physical_refusal = $(2) > $(PHYSICAL_DIR)/$(1).log 2>&1; test $$? -eq 1 && grep -E "^FAIL $(3) " $(PHYSICAL_DIR)/$(1).log | grep -v "could not run\|no database\|no partition figures" \
+                   && echo "$(3) fails on the damaged partition, as it must"
 
 .PHONY: physical-check utilization-check slvt-check idle-power-check ir-check
 
@@ -439,17 +444,38 @@ handoff:
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command on each,
 # partition first, and the project's own checks on the final netlists and
-# databases. Each step runs even when one before it fails, and the target
-# fails if any did.
+# databases. The own checks run beside the top's sign-off run, OWN_JOBS at a
+# time on OWN_THREADS threads each, since none of them reads what that run
+# writes. SIGNOFF_FLAGS passes options to both sign-off runs, such as
+# --release --record for a release. Each step runs even when one before it
+# fails, and the target fails if any did. Each step's wall time goes to
+# build/signoff/times.log, each sign-off run's output to build/signoff/NAME.log.
 .PHONY: signoff own-checks
 
 OWN_CHECKS = reset-xcheck reset-xcheck-netlist scan-shift mbist-netlist flat-timing port-skew utilization-check slvt-check idle-power-check ir-check
+SIGNOFF_FLAGS ?=
+OWN_JOBS ?= 4
+OWN_THREADS ?= 2
+SIGNOFF_TIMES = build/signoff/times.log
+
+# $(call timed,STEP,COMMAND) runs COMMAND and appends its wall time and exit status.
+timed = start=$$(date +%s); $(2); rc=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$rc" >> $(SIGNOFF_TIMES); test $$rc -eq 0
+
+own-checks: $(addprefix own-,$(OWN_CHECKS))
+
+own-%:
+	@mkdir -p build/signoff
+	@$(call timed,$*,$(MAKE) $* THREADS=$(OWN_THREADS) > build/signoff/$*.log 2>&1) && echo "PASS $*" || { echo "FAIL $* (build/signoff/$*.log)"; exit 1; }
 
 signoff:
-	$(MAKE) final views BLOCK=push_lane RTL_FILES="$(call rtl_files,push_lane)"
-	$(MAKE) final BLOCK=fgp_array RTL_FILES="$(call rtl_files,fgp_array)"
+	mkdir -p build/signoff
+	echo "make signoff started $$(date -u '+%Y-%m-%d %H:%M') UTC, commit $$(git rev-parse HEAD), THREADS=$(THREADS), SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)" > $(SIGNOFF_TIMES)
 	status=0; \
-	$(SIGNOFF) signoff/push_lane.toml --out build/signoff/push_lane || status=1; \
-	$(SIGNOFF) signoff/fgp_array.toml --out build/signoff/fgp_array || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check > build/signoff/$$check.log 2>&1 && echo "PASS $$check" || { echo "FAIL $$check (build/signoff/$$check.log)"; status=1; }; done; \
+	$(call timed,flow push_lane,$(MAKE) final views BLOCK=push_lane RTL_FILES="$(call rtl_files,push_lane)") || status=1; \
+	$(call timed,flow fgp_array,$(MAKE) final BLOCK=fgp_array RTL_FILES="$(call rtl_files,fgp_array)") || status=1; \
+	$(call timed,signoff push_lane,$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/push_lane.toml --out build/signoff/push_lane > build/signoff/push_lane.log 2>&1); \
+	test $$rc -eq 0 || status=1; tail -1 build/signoff/push_lane.log; \
+	( $(call timed,signoff fgp_array,$(SIGNOFF) $(SIGNOFF_FLAGS) signoff/fgp_array.toml --out build/signoff/fgp_array > build/signoff/fgp_array.log 2>&1) ) & top=$$!; \
+	$(MAKE) -k -j $(OWN_JOBS) own-checks || status=1; \
+	wait $$top || status=1; tail -1 build/signoff/fgp_array.log; \
 	exit $$status
