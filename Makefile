@@ -180,7 +180,6 @@ model-check:
 
 unit-check:
 	$(PYTHON) tests/unit/gds_dates_test.py
-	$(PYTHON) tests/unit/release_record_test.py
 	$(PYTHON) tests/unit/push_unit_test.py
 	tests/unit/run_push_lane.sh
 

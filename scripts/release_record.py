@@ -1,19 +1,4 @@
 #!/usr/bin/env python3
-"""Write the record of one build's sign-off into runs/.
-
-Reads what `make signoff` (and `make handoff`) left under build/:
-  build/signoff/times.log        the start line and each step's wall time and exit status
-  build/signoff/LEVEL.log        each sign-off run's output, with its verdict line
-  build/signoff/LEVEL/report.json
-  build/signoff/CHECK.log        each own check's output
-  build/netsim/mbist_stuck.log   the MBIST run with the planted stuck bit
-  build/physcripts/*.log         idle power and scaled IR, for the power table
-  build/handoff/manifest.csv     the hand-off views
-
-and writes one reStructuredText record, which says that it is generated and by
-what. Every input of a chosen section must be there and parse: a missing file,
-step or line stops the script with an error, and nothing is written.
-"""
 import argparse
 import csv
 import json
@@ -119,8 +104,8 @@ def section_signoff(build):
     return out
 
 
+# Result lines of the clean runs, after the last negative run
 def own_lines(text):
-    """The result lines of the clean runs: those after the last negative run."""
     lines = text.splitlines()
     last = max([i for i, line in enumerate(lines) if "as it must" in line] + [-1])
     keep = [line for line in lines[last + 1:]
@@ -147,7 +132,6 @@ def section_own(build, steps):
 
 
 def flat_worst(build):
-    """Worst flat setup and hold over every mode and corner, from the flat script's table."""
     rows = []
     for line in read(os.path.join(build, "flat", "flat_timing.txt")).splitlines():
         fields = line.split()
@@ -260,7 +244,7 @@ def section_handoff(build):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser = argparse.ArgumentParser(description="Write the record of one build's sign-off runs, own checks, MBIST, power and hand-off")
     parser.add_argument("--build", default="build")
     parser.add_argument("--title", required=True)
     parser.add_argument("--intro", default="", help="a paragraph that says which build this is")
