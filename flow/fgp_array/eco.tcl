@@ -13,6 +13,11 @@ set eco_setup_margin 20
 set eco_hold_margin 15
 set eco_scripts {}
 
+# Buffer removal crashed repair_timing (signal 11 in UnbufferMove) on the
+# routed top of the build with the views' pin slew limit, so the round only
+# resizes, swaps and adds cells.
+set eco_repair_options {-skip_buffer_removal}
+
 # Clock pins above 70 ps at SS get a larger leaf buffer or clock gate: the
 # limit is 60 ps at TT, where the third pass missed it on three pins.
 set eco_clock_slew_ps 70

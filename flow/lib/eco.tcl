@@ -104,7 +104,10 @@ if {[info exists eco_clock_slew_ps]} {
   }
   puts "eco: [llength $upsized] clock buffers upsized"
 }
-repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_last_gasp
+if {![info exists eco_repair_options]} {
+  set eco_repair_options {}
+}
+repair_timing -setup -hold -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin -skip_last_gasp {*}$eco_repair_options
 foreach script $eco_scripts {
   source $script
 }
