@@ -37,3 +37,5 @@ fgp_array_clean,fgp_array,final,845.856 x 220.590,24392,4694,84.7,4.8,11.1,0,2.2
 push_lane_balance,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,0,0,seventh pass's partition with the views' port-register arrival file; SIGNOFF PASS (29 passed; goals judged with die area 18896 um2)
 fgp_array_balance,fgp_array,final,845.856 x 220.590,24392,4694,84.7,4.8,19.3,0,1.5,0,0,trim with the clock balance across the levels (30 clock buffers swapped); SIGNOFF PASS (29 passed; levels judged in a second run after the partition's); own checks pass but port skew (24 at SS and 34 at FF beyond 62.5 ps)
 fgp_array_taps,fgp_array,patch,845.856 x 220.590,,,,,-0.5,,-30.5,0,0,patch with 110 clock delay buffers and 9 taps moved up for port skew; trim could not mend hold at a scan path; stopped
+push_lane_views,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,0,0,clock balance build's partition with views that limit every input pin to 320 ps; SIGNOFF PASS (28 passed; record written); a build from an empty folder at 3e1c728 gave every file byte for byte
+fgp_array_views,fgp_array,route,845.856 x 220.590,33626,4617,,,-49.0,-83.1,-43.5,0,0,top from its floorplan on the views with the pin slew limit; the ECO round then crashed in repair_timing (UnbufferMove; signal 11) and runs without buffer removal since

@@ -27,7 +27,7 @@ push_lane,excepted_endpoints,0
 push_lane,exceptions,4
 push_lane,hold_slack_ns,0.004066
 push_lane,period_ns,1.25
-push_lane,power_mw,33.5193
+push_lane,power_mw,33.7439
 push_lane,setup_slack_ns,0.08834
 push_lane,synth_cells,46114
 push_lane,timed_endpoints,43351
