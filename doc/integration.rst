@@ -384,18 +384,18 @@ Open items
    * - Item
      - Figure
    * - port-register skew across the levels
-     - open. ``make port-skew`` read 8,362 of 13,329 register pairs beyond
-       30 ps at SS, worst -228.1 ps, on the seventh pass; FF was not run.
-       The rule is now the sign-off bound about each partition's common
-       mean (PULI-FGP specification, section Clock arrival across the
-       levels), and it has not been measured yet. The cause is where each
-       partition's clocks arrive (run record "Port-register skew across the
-       levels: cause").
+     - open after three attempts. On the build with the clock balance,
+       ``make port-skew`` finds 24 of 8,778 registers at SS and 34 of 8,776
+       at FF beyond 62.5 ps of their partition group's common mean, worst
+       +104.1 ps (``free_capture[7]`` beside ``u_lane_7``). Each is a single
+       top register of the lane spines and captures next to a partition.
+       The partitions' own registers lie within the bound (PULI-FGP
+       specification, section Clock arrival across the levels).
    * - slew into the partitions' input pins
-     - not limited by the partitions' views, so sign-off does not judge it.
-       5 pins read 367.8 to 379.6 ps at SS against the 320 ps elsewhere,
-       worst ``u_lane_7/tile_write_data[48]`` at 379.6 ps (probe session
-       with a 320 ps limit on every pin, seventh pass).
+     - the partition's views now limit every input pin to 320 ps, so the
+       top's repair and sign-off see these pins. The top rebuilt with them
+       has not reached sign-off yet. Before the limit, 5 pins read 367.8 to
+       379.6 ps at SS, worst ``u_lane_7/tile_write_data[48]``.
    * - ``wrck`` slew
      - the partitions' ``wrck`` pins read 55 to 98 ps at SS on the ``tck``
        tree, which sign-off's clock-pin slew does not judge.
