@@ -92,9 +92,12 @@ Open:
   tree stage.
 - Slew into the partitions. The views stage now gives every input pin of
   the partition's views a 320 ps limit (`runs/views_slew.rst`), and the
-  top's timing then sees 5 pins at 368 to 380 ps at SS. The top has not
-  been built with those views yet, so the repair of those nets and the
-  sign-off's verdict on them are open.
+  top's timing then sees 5 pins at 368 to 380 ps at SS. The top is being
+  rebuilt with those views (`runs/views_slew_build.rst`). It passed routing
+  with fewer slew misses to repair (41 against 234 after global route), and
+  its ECO round crashed in the resizer's buffer removal, which the top's
+  round now leaves out. The repair of those nets and the sign-off's verdict
+  on them are open until that build is signed off.
 
 Weaknesses that we found and list:
 
@@ -174,10 +177,16 @@ The project needs these installed tools and nothing else:
 
 ```
 make signoff THREADS=12          # both levels to GDS, the sign-off command on each, and the own checks
+make signoff THREADS=12 SIGNOFF_FLAGS="--release --record"   # the same with the release bars
 make test PYTHON=/usr/bin/python3
 make handoff                     # writes the hand-off views into build/handoff
 make ir-maps                     # static IR pictures of both levels for runs/
 ```
+
+`make signoff` runs the own checks beside the top's sign-off run, four at a
+time on two threads each (`OWN_JOBS`, `OWN_THREADS`), and writes each
+step's wall time to `build/signoff/times.log`. `scripts/release_record.py`
+turns those files into a run record.
 
 `make test PYTHON=/usr/bin/python3` is the check that CI runs: model, unit
 tests, reset check, bench, coverage, mutants, the partition to placement
