@@ -462,6 +462,9 @@ timed = start=$$(date +%s); $(2); rc=$$?; echo "$(1) $$(( $$(date +%s) - start )
 
 own-checks: $(addprefix own-,$(OWN_CHECKS))
 
+# Both read the workload activity, which is written once ahead of them.
+own-idle-power-check own-ir-check: $(ACTIVITY)
+
 own-%:
 	@mkdir -p build/signoff
 	@$(call timed,$*,$(MAKE) $* THREADS=$(OWN_THREADS) > build/signoff/$*.log 2>&1) && echo "PASS $*" || { echo "FAIL $* (build/signoff/$*.log)"; exit 1; }
