@@ -118,5 +118,40 @@ repair, on this route database with 3 threads, then finished:
      - +15.0 ps, 104 hold buffers
 
 The build from an empty folder took the fix and went on from the top's
-placement. The scratch build goes on from its route database at low
+placement. The scratch build went on from its route database at low
 priority, ahead of it, so that a fault in a later stage shows first there.
+
+ECO round with the fix
+----------------------
+
+On the scratch build the whole round then ran (2 hours 5 minutes at low
+priority): 583 new or resized cells, every signal wire routed again on its
+guides, 0 violations after detailed routing, and the flow's checks passed.
+The patch stage reads the extracted round as its start:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the ECO round
+     - Clock balance build
+     - This build
+   * - SS setup
+     - +10.6 ps
+     - -29.1 ps, 2 endpoints (``u_tile_buffer.out_data[116]``)
+   * - FF hold
+     - -3.3 ps
+     - +3.6 ps
+   * - slew beyond 320 ps
+     - 8 or more pins, worst 615.5 ps (``wire6823/A``)
+     - 3 pins, worst 405.5 ps (``wire13349/A``), one of them the partition
+       pin ``u_lane_0/scan_in[0]`` at 334.6 ps
+
+The partition pin is one that the flow did not see before the limit. The
+patch stage's first repairs took the 5 slew nets with 4 buffers, setup to
++6.3 ps with 3 resized cells, and hold with 23 buffers; its routing had not
+ended when the session stopped.
+
+The build from an empty folder reached the same route database, byte for
+byte (``5_route.odb`` and ``5_2_detailed_route.odb``; the place and CTS
+databases are equal as well), and its ECO round was running when the
+session stopped. Its finished stages are kept by their hashes.
