@@ -124,7 +124,7 @@ priority, ahead of it, so that a fault in a later stage shows first there.
 ECO round with the fix
 ----------------------
 
-On the scratch build the whole round then ran (2 hours 5 minutes at low
+On the scratch build the whole round then ran (2 hours 1 minute at low
 priority): 583 new or resized cells, every signal wire routed again on its
 guides, 0 violations after detailed routing, and the flow's checks passed.
 The patch stage reads the extracted round as its start:
@@ -142,7 +142,7 @@ The patch stage reads the extracted round as its start:
      - -3.3 ps
      - +3.6 ps
    * - slew beyond 320 ps
-     - 8 or more pins, worst 615.5 ps (``wire6823/A``)
+     - 40 pins, worst 615.5 ps (``wire6823/A``)
      - 3 pins, worst 405.5 ps (``wire13349/A``), one of them the partition
        pin ``u_lane_0/scan_in[0]`` at 334.6 ps
 
