@@ -96,8 +96,10 @@ Open:
   rebuilt with those views (`runs/views_slew_build.rst`). It passed routing
   with fewer slew misses to repair (41 against 234 after global route), and
   its ECO round crashed in the resizer's buffer removal, which the top's
-  round now leaves out. The repair of those nets and the sign-off's verdict
-  on them are open until that build is signed off.
+  round now leaves out. With that the round routed with 0 violations, and
+  the patch stage then saw and repaired the one partition pin still beyond
+  the limit (`u_lane_0/scan_in[0]`, 334.6 ps). The sign-off's verdict on
+  those pins is open until that build is signed off.
 
 Weaknesses that we found and list:
 
