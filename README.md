@@ -97,7 +97,7 @@ Open:
   with fewer slew misses to repair (41 against 234 after global route), and
   its ECO round crashed in the resizer's buffer removal, which the top's
   round now leaves out. With that the round routed with 0 violations, and
-  the patch stage's repair, ahead of its routing, took in the one partition pin beyond
+  the patch stage's repair, ahead of its routing, mended the one partition pin beyond
   the limit (`u_lane_0/scan_in[0]`, 334.6 ps). The sign-off's verdict on
   those pins is open until that build is signed off.
 
