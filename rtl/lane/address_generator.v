@@ -218,8 +218,8 @@ module address_generator #(
     upcoming_start <= target_base + {3'd0, row_base} + {8'd0, start_z};
 
   // CREDIT WINDOW
-  // The current gather has at most 64 x CPC cycles left from its 33rd column on, that is
-  // from the first column of Ez.
-  assign credit_window = !running || component >= 3'd2;
+  // The current gather has at most 64 cycles left from the first column of Ez at 4 lanes,
+  // and at most 96 from the first column of Bx at 2 or 3 lanes.
+  assign credit_window = !running || component >= (TWO_CYCLE_COLUMNS ? 3'd3 : 3'd2);
 
 endmodule

@@ -14,7 +14,7 @@ module lane_input_port (
   // SLOT RELEASE
   input  wire        start_valid,
   input  wire        marker_take,
-  input  wire        credit_window,    // current gather has at most 64 x CPC cycles left
+  input  wire        credit_window,    // current gather has at most 64 (4 lanes) or 96 (2, 3 lanes) cycles left
 
   // SLOT CONTENT
   output reg         slot_particle,
@@ -119,7 +119,8 @@ module lane_input_port (
 
   // CREDIT
   // One credit is owed after reset and after each release, and the pulse waits for the
-  // gather window so that the next particle never waits more than 64 x CPC cycles.
+  // gather window so that the next particle never waits more than 64 cycles at 4 lanes
+  // or 96 at 2 or 3 lanes.
   reg credit_owed;
 
   always @(posedge clk) begin
