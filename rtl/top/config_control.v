@@ -16,6 +16,7 @@ module config_control #(
     input  wire       distributor_between_packets,
     input  wire       lanes_busy,
     input  wire       collector_empty,
+    input  wire       mbist_start,
     input  wire       mbist_running,
 
     // ACTIVE CONFIGURATION
@@ -47,9 +48,11 @@ module config_control #(
     assign drained = quiet_count == QUIET_CYCLES;
 
     // APPLY
+    // A change never applies in the cycle of an MBIST start, and a start is refused in
+    // the cycle of a change, so the two always take effect in one order.
     wire copy_differs = copy_valid & ((copy_enable != active_enable) | (copy_mask != active_mask));
     wire enable_only = copy_enable & !active_enable & (copy_mask == active_mask);
-    wire apply = copy_differs & !mbist_running & (enable_only | drained);
+    wire apply = copy_differs & !mbist_start & !mbist_running & (enable_only | drained);
 
     always @(posedge clk) begin
         if (!rst_n) begin
@@ -69,7 +72,8 @@ module config_control #(
     end
 
     assign change_pending = copy_differs;
-    assign intake_open = active_enable & !(copy_differs & !enable_only) & !mbist_running;
-    assign mbist_allowed = !active_enable & drained;
+    // With no partition in the mask the intake stays closed, as with the enable cleared
+    assign intake_open = active_enable & (active_mask != 8'd0) & !(copy_differs & !enable_only) & !mbist_running;
+    assign mbist_allowed = !active_enable & drained & !apply;
 
 endmodule

@@ -236,6 +236,7 @@ module fgp_array (
     wire         lanes_busy;
     wire         collector_empty;
     wire         mbist_running;
+    wire         mbist_start;
 
     config_control u_config (
         .clk                         (clk),
@@ -248,6 +249,7 @@ module fgp_array (
         .distributor_between_packets (distributor_between_packets),
         .lanes_busy                  (lanes_busy),
         .collector_empty             (collector_empty),
+        .mbist_start                 (mbist_start),
         .mbist_running               (mbist_running),
         .active_enable               (active_enable),
         .active_mask                 (active_mask),
@@ -629,7 +631,6 @@ module fgp_array (
     wire mbist_request;
     wire mbist_acknowledge;
     wire mbist_ready;
-    wire mbist_start;
     wire mbist_refused;
     wire mbist_done;
 

@@ -76,16 +76,24 @@ module tap_controller (
             state_next = TEST_LOGIC_RESET;
     end
 
-    always @(posedge tck) begin
-        state <= state_next;
+    // The TAP reset acts at once, so a stopped tck still leaves the controller in
+    // Test-Logic-Reset, the instruction at IDCODE and tdo disabled.
+    always @(posedge tck or negedge rst_n) begin
+        if (!rst_n)
+            state <= TEST_LOGIC_RESET;
+        else
+            state <= state_next;
     end
 
     // INSTRUCTION REGISTER
     assign instruction_next = (!rst_n | (state == TEST_LOGIC_RESET)) ? IDCODE
                             : (state == UPDATE_IR) ? instruction_shift : instruction;
 
-    always @(posedge tck) begin
-        instruction <= instruction_next;
+    always @(posedge tck or negedge rst_n) begin
+        if (!rst_n)
+            instruction <= IDCODE;
+        else
+            instruction <= instruction_next;
     end
 
     always @(posedge tck) begin
@@ -120,7 +128,7 @@ module tap_controller (
     // TEST DATA OUT
     wire wrapper_selected = (instruction == WRAPPER_INSTRUCTION) | (instruction == WRAPPER_DATA);
 
-    always @(negedge tck) begin
+    always @(negedge tck or negedge rst_n) begin
         if (!rst_n) begin
             tdo <= 1'b0;
             tdo_en <= 1'b0;
@@ -137,7 +145,7 @@ module tap_controller (
 
     // MBIST START REQUEST
     // The core withdraws its ready while it is in reset, and a waiting request is then
-    // dropped and raised again once the core is ready.
+    // dropped and raised again once the core is ready. Test-Logic-Reset drops any request.
     wire acknowledge;
     wire core_ready;
     reg  start_pending;
@@ -186,8 +194,10 @@ module tap_controller (
     wire start_update = (state == UPDATE_DR) & (instruction == MBIST_CONTROL) & data_shift[0];
     wire link_start = (link_state == LINK_IDLE) & start_pending & core_ready & !acknowledge;
 
-    always @(posedge tck) begin
+    always @(posedge tck or negedge rst_n) begin
         if (!rst_n)
+            start_pending <= 1'b0;
+        else if (state == TEST_LOGIC_RESET)
             start_pending <= 1'b0;
         else if (start_update)
             start_pending <= 1'b1;
@@ -195,8 +205,10 @@ module tap_controller (
             start_pending <= 1'b0;
     end
 
-    always @(posedge tck) begin
+    always @(posedge tck or negedge rst_n) begin
         if (!rst_n)
+            link_state <= LINK_IDLE;
+        else if (state == TEST_LOGIC_RESET)
             link_state <= LINK_IDLE;
         else
             case (link_state)
@@ -207,8 +219,10 @@ module tap_controller (
             endcase
     end
 
-    always @(posedge tck) begin
+    always @(posedge tck or negedge rst_n) begin
         if (!rst_n)
+            mbist_request <= 1'b0;
+        else if (state == TEST_LOGIC_RESET)
             mbist_request <= 1'b0;
         else if (link_start | ((link_state == LINK_RETRY) & core_ready & !acknowledge))
             mbist_request <= 1'b1;
