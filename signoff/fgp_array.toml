@@ -1,6 +1,5 @@
 include = "signoff/fgp_array.limits.toml"
 design = "designs/fgp_array.json"
-related_clocks = [["clk", "ring_clk"]]
 
 [files]
 synth = "build/fgp_array/1_synth.v"
