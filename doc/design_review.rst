@@ -91,11 +91,27 @@ that covers it. Bench runs are named by their plusargs (``test=...``).
        either side, before it opens intake.
      - ``test=reset_core``, ``test=reset_ring``
    * - 10
-     - Packets of 16 or 17 particles leave the partitions waiting at every
-       tile switch.
+     - Packets of fewer than 20 particles at 4 lanes leave the partitions
+       waiting at tile switches, because the loader starts a tile only once
+       the buffer of the tile before last is free, after that tile's last
+       convert. With both streams at full rate and every result taken at
+       once, packets of 18, 19 and 20 give 17.09, 16.32 and 15.62 cycles a
+       particle.
      - medium
-     - The specification states the condition (18 particles at 4 lanes, 12
-       at 2 or 3).
+     - The specification states the condition (20 particles at 4 lanes, a
+       multiple of 8 from 16 at 2 or 3). Two tiles take one packet's span
+       from its first gather to its last convert, plus the loader's 267
+       cycles and the stages between. At 4 lanes, for 17 to 24 particles,
+       that is 4 *N* + 544 cycles (two more gathers of 97 cycles after the
+       first wave, 4 cycles a particle on the spine, 418 fixed), which fits
+       the figures above and is at most 32 *N*, two packets at the full
+       rate, from *N* = 20. At 2 or 3 lanes gathers start every 192 cycles
+       and the last convert comes 96 cycles later (Bz due at 204, not 108),
+       so a packet of 8 *q* particles gives 192 *q* + 350 cycles, at most
+       48 *N* from *N* = 16. In a packet of 8 *q* + *r* particles, with *r*
+       from 1 to 7, the markers wait until the *r* partitions that hold its
+       last particles reach Bx, 96 cycles into their gathers, while the other
+       8 - *r* stand idle, so every packet switch loses the full rate.
      - ``test=workload`` prints the packet sizes and the cycles per particle
    * - 11
      - The spine carries about 300 wires, not 250, and 180 x 90 um is below

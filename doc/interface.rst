@@ -142,7 +142,8 @@ Every partition port is registered on both sides of the boundary, except
    * - ``clk``, ``rst_n``
      - in
      - 1
-     - core clock and the top's synchronized reset
+     - core clock and the top's synchronized reset, which is registered twice,
+       so every input at the first two ``clk`` edges after it rises is ignored
    * - ``lane_in_data``
      - in
      - 64
@@ -286,7 +287,9 @@ Result beats on the spine
 A result is two beats. Beat 0 is ``{uy', ux'}`` and beat 1, with
 ``lane_out_last``, is ``{tag, uz'}``. The partition sends a beat only against a
 credit from the merge stage it feeds. The merge stage grants its credits after
-reset, one pulse a cycle, so the partition starts with none.
+reset, one pulse a cycle, so the partition starts with none. Each credit lets
+the partition send one beat, and it sends as soon as it holds one. It holds at
+most 15.
 
 Tile bus
 ~~~~~~~~
@@ -297,7 +300,9 @@ carry the exponents ``{Bz, By, Bx, Ez, Ey, Ex}``, Ex in bits 7 to 0. Data
 writes go to the buffer at the partition's write pointer, and the header write
 marks it loaded. A disabled partition ignores the tile bus. The loader starts a
 tile only when ``tile_buffer_free`` of every enabled partition, seen through
-the spine stages, has been high since its last header write.
+the spine stages, has been high since its last header write. The data writes
+may come in any address order. The header write's data above bit 47 and its
+address are ignored.
 
 Memory BIST port
 ~~~~~~~~~~~~~~~~
@@ -383,7 +388,7 @@ Only one request may be outstanding on the ring at a time.
      - ``RETIRED_TILES``
      - RO
      - 0
-     - tiles retired without particles, 16 bits, saturating
+     - tiles retired by a newer packet, 16 bits, saturating
    * - 0x1C
      - ``TRUNCATED_PARTICLES``
      - RO
@@ -414,7 +419,7 @@ Only one request may be outstanding on the ring at a time.
 request and acknowledge handshake with held data. ``STATUS``, ``ERRORS`` and
 the counters live in the core and are read through the same handshake. The
 counters and error flags are cleared by ``rst_n`` alone. Unused addresses read
-0 and ignore writes.
+0 and ignore writes. Bits not listed read 0 and ignore writes.
 
 TAP instructions
 ----------------

@@ -310,9 +310,10 @@ push on the same gathered fields. The largest relative error of \|u'\| is
 of \|u'\|.
 
 The gather carries a small bias of its own. Truncating the point weights makes
-a uniform field read between 0.99928 and 0.99977 of its value, up to 47/65536
-low. Because \|S\| never exceeds 2^39, the saturation of the conversion cannot
-act, and it stays only as a guard.
+a uniform field read between 0.99916 and 0.99983 of its value, up to 55/65536
+low, over every Fz for 131,079 pairs of weight fractions (Fx, Fy), 131,072 of
+them drawn at random. Because \|S\| never exceeds 2^39, the saturation of the
+conversion cannot act, and it stays only as a guard.
 
 Tile switch protocol
 --------------------
@@ -354,9 +355,14 @@ compares the packet's number *P* with the oldest loaded tile *L*:
 - No tile loaded: the distributor waits.
 
 The loader needs 249 beats a tile plus the free flag's round trip, which
-brings back-to-back tiles to 267 cycles. A packet of *N* particles keeps the array busy for 16 *N* cycles at 4
-lanes, so the full rate holds for packets of at least 18 particles at 4 lanes
-and at least 12 at 2 or 3 lanes. The 128-bit tile stream sets this condition.
+brings back-to-back tiles to 267 cycles. It also waits for the buffer of the
+tile before last, which is freed only after that tile's last convert. The full
+rate (16 cycles a particle at 4 lanes, 24 at 2 or 3 lanes) therefore holds for
+packets of at least 20 particles at 4 lanes, and at 2 or 3 lanes for packets
+of a multiple of 8 particles from 16 up. The 4-lane figure comes from
+simulation of the top with both streams at full rate and every result taken
+at once, and the 2- or 3-lane figure is derived from it with the partition's
+cycle figures (PULI-FGP design review, the case on packet size).
 
 Malformed streams
 ~~~~~~~~~~~~~~~~~
@@ -381,9 +387,9 @@ Malformed streams
   packet, which is counted as a truncated particle. The markers are sent as for
   any other end of packet.
 
-After a core reset the loader waits for a header beat and the distributor for
-a beat with the packet-start flag. A reset between packets therefore costs
-nothing, and a reset in mid-stream costs at most one packet and one tile.
+A core reset loses the particles in flight and every tile already admitted,
+and their packets are then dropped as older. The streams resynchronize at the
+next header beat and the next beat with the packet-start flag.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -393,7 +399,9 @@ the newest copy of the ring registers. A change is applied only when the array
 is drained:
 
 - the loader is between tiles and holds no loaded tile,
-- the distributor is between packets,
+- the distributor is between packets (a distributor that holds a packet's
+  first beat while it waits for the packet's tile counts as between packets,
+  so a change can apply before that tile is loaded),
 - every enabled partition is idle with both buffers free, and
 - the collector is empty.
 
@@ -529,10 +537,12 @@ the result credits are not withheld.
 The top adds fixed stages on both sides. From the handshake of a particle's
 second beat on ``particle_in`` to its last beat at the pins of column *j* takes
 6 + *j* cycles, and from ``lane_out_last`` at column *j* to ``result_out_tvalid``
-takes 3 + 2 *j* cycles, with no waiting. The bench measures the latency at the
-top ports and takes off the 9 cycles of column 0, so the figure it holds to 256
-overstates the far columns' latency by up to 9 cycles, and it includes any
-wait at the merge stages.
+takes 3 + 2 *j* cycles, with no waiting. Under load a particle also waits in
+the distributor for a partition's credit, so the latency at the top ports is
+not bounded (302 cycles with both streams at full rate). The bench measures
+the latency at the top ports and takes off the 9 cycles of column 0, so the
+figure it holds to 256 overstates the far columns' latency by up to 9 cycles,
+and it includes any wait at the merge stages.
 
 Clocks, resets and idle power
 -----------------------------
@@ -596,8 +606,11 @@ which needs 2 x 10 / 1.25 - 1 = 15 ``clk`` cycles. Shorter resets can lose the
 fresh copy, and below 8 cycles a result from before the reset can still leave
 the collector.
 
-A tile is admitted when the tile port takes its header, and the port closes
-only at a tile boundary. A packet's first beat can be taken while the
+A tile is admitted when the tile port takes its header. The port holds up to
+two beats ahead of the loader, so it can take a tile's header and first data
+beat and then hold ``tile_in_tready`` low until the loader starts the tile.
+From then to the tile's end it stays ready. Intake closes for a configuration
+change only at a tile boundary. A packet's first beat can be taken while the
 distributor waits for its tile, and the ready then stays low for the whole
 wait. After ``ring_rst_n`` the ring registers return to
 their reset values (array enable 1, mask all ones) and the core takes that copy

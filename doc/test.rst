@@ -319,9 +319,9 @@ IEEE 1500 wrapper
 -----------------
 
 Each partition has a 3-bit WIR, a 1-bit WBY and a 244-cell WBR on ``wrck``,
-which is ``tck``. The WBR has 175 input cells and 69 output cells, one on
-every functional port, with a shift stage and an update stage. The cell map
-is in the PULI-FGP interface, section TAP instructions.
+which is ``tck``. WBY captures 0. The WBR has 175 input cells and 69 output
+cells, one on every functional port, with a shift stage and an update stage.
+The cell map is in the PULI-FGP interface, section TAP instructions.
 
 .. list-table:: Wrapper instructions
    :header-rows: 1
@@ -487,8 +487,9 @@ drained. In any other state, and during a run, it is refused and flagged.
      - every tile buffer is free, and intake opens
 
 A refused start sets MBIST_STATUS bit 2 and ``ERRORS`` bit 7 and leaves
-``STATUS`` bit 2 at 0. A ``trst_n`` during a run leaves the run going, and
-the status can be read once the TAP is out of reset.
+``STATUS`` bit 2 at 0. The refused flag stays set until the next accepted start
+or ``rst_n``. A ``trst_n`` during a run leaves the run going, and the status
+can be read once the TAP is out of reset.
 
 .. list-table:: MBIST results
    :header-rows: 1

@@ -46,7 +46,7 @@ ran on the same databases. The build comes from the flow of commit 9439687,
 |---|---|---|---|
 | Array throughput (`bench_cycles_per_particle`) | at most 16 cycles | 13.55 | sign-off bench, `test=workload` |
 | Slowest partition (`bench_partition_cycles_per_particle`) | at most 128 cycles | 109.45 | same |
-| Latency of a particle at 4 lanes | at most 256 cycles | 219 (`bench_latency_max`) | sign-off bench, `test=stalls` |
+| Latency of a particle at 4 lanes, from its second beat to its result at the top ports less the 9 fixed cycles of column 0, with arrivals paced so that no particle waits for a credit and every result taken at once | at most 256 cycles | 219 (`bench_latency_max`) | sign-off bench, `test=stalls` |
 | Bench runs | all pass | 12 of 12 at both levels on RTL, 24 netlist runs at each level | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.3% (partition), 99.1% and 97.9% (top) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | partition 29 and 20, top 27 and 18 | sign-off `mutants` |
