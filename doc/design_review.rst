@@ -42,7 +42,7 @@ that covers it. Bench runs are named by their plusargs (``test=...``).
        gather and leave after 272 cycles, over the 256 allowed.
      - high
      - One waiting slot whose credit returns only when the current gather has
-       at most 64 cycles left (scaled by the cycles per column).
+       at most 64 cycles left at 4 lanes, or 96 at 2 or 3 lanes.
      - latency of every particle measured in ``test=stalls``
    * - 4
      - The next tile's exponent became active while the last Bz column of the

@@ -229,15 +229,17 @@ a two-flop synchronizer on its clock, which ``test_mode`` bypasses.
      - 4 ``ring_clk`` cycles, ``ring_clk`` running
      - 10 ns
    * - ``trst_n``
-     - 4 ``tck`` cycles, ``tck`` running
+     - any, ``tck`` may be stopped
      - 40 ns
 
 At power-up ``trst_n`` must be asserted, or the TAP put in
 Test-Logic-Reset, before ``rst_n`` is released, as IEEE 1149.1 requires of
 the TAP. The TAP reset sets every partition's wrapper to WS_BYPASS, and the
-core's credit counters rely on it (PULI-FGP test, section Power-up). A chip
-that does not use the TAP in function can hold ``trst_n`` low with ``tck``
-running, since the TAP's own registers are reset on ``tck`` edges.
+core's credit counters rely on it (PULI-FGP test, section Power-up). The TAP
+reset acts asynchronously, so ``trst_n`` low puts the controller in
+Test-Logic-Reset with ``tdo`` disabled without any ``tck`` edge.
+Test-Logic-Reset also drops a pending MBIST start request. A chip that does
+not use the TAP in function can hold ``trst_n`` low with ``tck`` stopped.
 
 Otherwise the resets are independent. A reset of one domain leaves the
 others running. The stream readies fall as soon as ``rst_n`` is asserted,

@@ -365,7 +365,8 @@ Only one request may be outstanding on the ring at a time.
      - ``MASK``
      - RW
      - 0xFF
-     - [7:0] partition enable mask
+     - [7:0] partition enable mask. With no bit set the intake stays closed,
+       as with the enable cleared.
    * - 0x0C
      - ``STATUS``
      - RO
@@ -518,6 +519,12 @@ Requests that meet
      - applied only when drained, after the core has drained itself
    * - an MBIST start against traffic
      - refused and flagged unless the enable is cleared and the array drained
+   * - an MBIST start against a configuration change that sets the enable
+     - A start decided in the cycle in which the change applies is refused
+       (MBIST_STATUS bit 2, ``ERRORS`` bit 7) and the change applies. A start
+       taken first runs, ``STATUS`` bit 16 stays 0 and the change stays
+       pending (``STATUS`` bit 1) until the run ends. No stream beat is taken
+       from the start of a run to its end.
    * - a marker against particles
      - a partition takes its marker behind its particles of the same packet,
        in the order sent

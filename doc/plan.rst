@@ -408,8 +408,9 @@ is drained:
 When the copy clears the enable or changes the mask, the core stops tile intake
 at the next tile boundary and keeps accepting packets until every tile already
 accepted has been used. It then applies the copy. Setting the enable with an
-unchanged mask applies at once. No accepted tile or packet is lost, and the
-active mask and enable are shown in ``STATUS``. The fresh copy that the core
+unchanged mask applies at once. With no partition enabled (active mask 0) the
+intake stays closed, as with the enable cleared. No accepted tile or packet is
+lost, and the active mask and enable are shown in ``STATUS``. The fresh copy that the core
 takes after a ring reset is handled the same way, so a ring reset alone in
 mid-traffic never changes the mask under a packet.
 
@@ -459,9 +460,12 @@ Input port and credit
 
 The slot holds one particle (four beats) or one marker. The partition grants
 its one credit by a pulse on ``lane_in_credit`` after reset, and again each
-time the slot empties, but never while the current gather has more than
-64 x CPC cycles left, where CPC is the number of cycles a column takes (1 at 4
-lanes, 2 at 2 or 3 lanes). This bounds the wait of a particle in the slot.
+time the slot empties, but never while the current gather has more than 64
+cycles left at 4 lanes, or more than 96 at 2 or 3 lanes. The window opens at
+the first column of Ez at 4 lanes and of Bx at 2 or 3 lanes. This bounds the
+wait of a particle in the slot and keeps its latency within the budget (384
+cycles at 2 or 3 lanes). With a sender that answers at once, gathers at 2 or 3
+lanes still start every 192 cycles.
 
 Gather
 ~~~~~~
@@ -474,12 +478,13 @@ current gather.
 
 The gather walks the components in the order Ex, Ey, Ez, Bx, By, Bz, and each
 component's 16 columns with ix outer and iy inner. Column *q* of the particle
-(0 to 95) is issued in cycle ``q * CPC`` after the start. At 4 lanes, lane *k*
-takes point *iz* = *k*. At 2 lanes a column takes two cycles, points 0 and 1
-then 2 and 3, so lane 0 sums points 0 and 2. At 3 lanes a column also takes two
-cycles, with points 0 to 2 and then point 3 in lane 0. The sum *S* is the same
-at every lane count. Field component *c* reaches the push unit no earlier than cycle
-``16 * CPC * (c + 1)`` and no later than cycle ``16 * CPC * (c + 1) + 12``
+(0 to 95) is issued in cycle ``q * CPC`` after the start, where CPC is the
+number of cycles a column takes (1 at 4 lanes, 2 at 2 or 3 lanes). At 4
+lanes, lane *k* takes point *iz* = *k*. At 2 lanes a column takes two cycles,
+points 0 and 1 then 2 and 3, so lane 0 sums points 0 and 2. At 3 lanes a
+column also takes two cycles, with points 0 to 2 and then point 3 in lane 0.
+The sum *S* is the same at every lane count. Field component *c* reaches the
+push unit no earlier than cycle ``16 * CPC * (c + 1)`` and no later than cycle ``16 * CPC * (c + 1) + 12``
 after the start, because the push unit's field registers hold other values
 until then.
 
@@ -578,9 +583,10 @@ crossing handshake to idle and holds every port of its domain not ready.
      - 4 ``ring_clk`` cycles, clock running
      - synchronizer and the ring side of the core handshake
    * - ``trst_n``
-     - 4 ``tck`` cycles, clock running
-     - synchronizer, TAP controller, wrapper control and the TAP side of the
-       MBIST handshake
+     - any, ``tck`` may be stopped
+     - synchronizer, TAP controller, ``tdo_en`` and the MBIST start request at
+       once, wrapper control and the TAP side of the MBIST handshake at the
+       two ``tck`` edges that release the synchronizer
 
 At power-up ``trst_n`` must be asserted, or the TAP put in
 Test-Logic-Reset, before ``rst_n`` is released, as IEEE 1149.1 requires of

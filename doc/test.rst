@@ -80,9 +80,10 @@ lane_credits assertion").
      - Minimum length
      - Acts on
    * - ``trst_n``
-     - 4 ``tck`` cycles, ``tck`` running
-     - ``wrstn`` at once; the TAP state, instruction register and MBIST
-       handshake on the following ``tck`` edges
+     - any, ``tck`` may be stopped
+     - ``wrstn``, the TAP state, instruction register, ``tdo_en`` and MBIST
+       start request at once, the wrapper control and the TAP side of the
+       MBIST handshake at the two ``tck`` edges that release the synchronizer
    * - ``rst_n``
      - 16 ``clk`` cycles, ``clk`` running
      - the core of both levels, including the MBIST sequencer
@@ -90,9 +91,11 @@ lane_credits assertion").
      - 4 ``ring_clk`` cycles, ``ring_clk`` running
      - the ring node
 
-The TAP's state and instruction registers are reset on ``tck`` edges while
-the synchronized ``trst_n`` is low, not by an asynchronous clear, so
-``tck`` must run during the reset. Only ``wrstn`` acts without a clock edge.
+The synchronized ``trst_n`` clears the TAP controller, its instruction,
+``tdo``, ``tdo_en`` and the MBIST start request asynchronously, so ``trst_n``
+low puts the controller in Test-Logic-Reset with ``tdo`` disabled without any
+``tck`` edge. Test-Logic-Reset, by ``trst_n`` or by TMS, drops a
+pending MBIST start request.
 
 Scan
 ----
