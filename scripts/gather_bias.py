@@ -9,8 +9,11 @@ ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 sys.path.insert(0, ROOT)
 from model import fgp  # noqa: E402
 
+# The ends and the middle of the range, and pairs at or near the lowest and highest sums
+# found so far.
 CHOSEN_PAIRS = [(0, 0), (32768, 32768), (65535, 65535),
-                (32773, 27953), (27953, 32773), (65472, 63708), (63708, 65472)]
+                (32773, 27953), (27953, 32773), (65472, 63708), (63708, 65472),
+                (27885, 37651), (2653, 63824)]
 CHECK_POINTS = [(0, 0, 0), (65535, 65535, 65535), (32768, 32768, 32768),
                 (27885, 37651, 26275), (65472, 63708, 46), (1234, 54321, 40000)]
 
