@@ -95,8 +95,9 @@ that covers it. Bench runs are named by their plusargs (``test=...``).
        waiting at tile switches, because the loader starts a tile only once
        the buffer of the tile before last is free, after that tile's last
        convert. With both streams at full rate and every result taken at
-       once, packets of 18, 19 and 20 give 17.09, 16.32 and 15.62 cycles a
-       particle.
+       once, packets of 18, 19 and 20 give 17.083, 16.316 and 15.600 cycles
+       a particle in the steady state (run record "Document figures",
+       section Packet size).
      - medium
      - The specification states the condition (20 particles at 4 lanes, a
        multiple of 8 from 16 at 2 or 3). Two tiles take one packet's span
@@ -112,7 +113,9 @@ that covers it. Bench runs are named by their plusargs (``test=...``).
        from 1 to 7, the markers wait until the *r* partitions that hold its
        last particles reach Bx, 96 cycles into their gathers, while the other
        8 - *r* stand idle, so every packet switch loses the full rate.
-     - ``test=workload`` prints the packet sizes and the cycles per particle
+     - ``test=workload`` prints the packet sizes and the cycles per
+       particle, and ``scripts/packet_sweep.py`` sweeps the packet size at
+       4, 3 and 2 lanes
    * - 11
      - The spine carries about 300 wires, not 250, and 180 x 90 um is below
        the core that the area needs.
@@ -126,9 +129,10 @@ that covers it. Bench runs are named by their plusargs (``test=...``).
        an error.
      - high
      - A packet-start flag in ``particle_in_tuser[16]``. Between packets a
-       beat without it is discarded and counted, so only a packet cut by the
-       reset is lost.
-     - ``test=reset_core`` (a clean reset between packets costs nothing)
+       beat without it is discarded and counted, so a reset loses only the
+       particles in flight and the tiles already admitted, with their
+       packets.
+     - ``test=reset_core`` (a reset with the array drained loses nothing)
    * - 13
      - Clearing the enable freed a loaded tile that was already accepted, so
        its packet was later dropped.

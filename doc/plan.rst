@@ -311,9 +311,10 @@ of \|u'\|.
 
 The gather carries a small bias of its own. Truncating the point weights makes
 a uniform field read between 0.99916 and 0.99983 of its value, up to 55/65536
-low, over every Fz for 131,079 pairs of weight fractions (Fx, Fy), 131,072 of
-them drawn at random. Because \|S\| never exceeds 2^39, the saturation of the
-conversion cannot act, and it stays only as a guard.
+low, over every Fz for 131,081 pairs of weight fractions (Fx, Fy), 131,072 of
+them drawn at random (run record "Document figures", section Gather bias).
+Because \|S\| never exceeds 2^39, the saturation of the conversion cannot act,
+and it stays only as a guard.
 
 Tile switch protocol
 --------------------
@@ -359,10 +360,15 @@ brings back-to-back tiles to 267 cycles. It also waits for the buffer of the
 tile before last, which is freed only after that tile's last convert. The full
 rate (16 cycles a particle at 4 lanes, 24 at 2 or 3 lanes) therefore holds for
 packets of at least 20 particles at 4 lanes, and at 2 or 3 lanes for packets
-of a multiple of 8 particles from 16 up. The 4-lane figure comes from
-simulation of the top with both streams at full rate and every result taken
-at once, and the 2- or 3-lane figure is derived from it with the partition's
-cycle figures (PULI-FGP design review, the case on packet size).
+of a multiple of 8 particles from 16 up. At 2 lanes every packet size from 12
+up keeps the array within 32 cycles a particle, the required one particle per
+256 cycles of each partition taken over the eight. The round-robin gives the
+partitions unequal shares of a packet that is not a multiple of 8, and the
+least-used partition then returns one particle per 267.7 to 279.2 cycles,
+more than 256, at 13, 17 and 19 particles. These figures come from simulation of the top at 4,
+3 and 2 lanes, with both streams at full rate and every result taken at once,
+for packets of 8 to 64 particles (run record "Document figures", section
+Packet size).
 
 Malformed streams
 ~~~~~~~~~~~~~~~~~
@@ -772,10 +778,11 @@ The weight unit (about 13,400 cells, with its five 16x16 point-weight
 multipliers), the MAC lanes (11,900) and the push unit (11,500) make up most
 of the partition. At the top, the result collector's merge FIFOs are half the
 cells. A flat synthesis of the partition gives 44,396 cells at 4 lanes, 40,770
-at 3 and 36,720 at 2. Two lanes would come nearest 30,000, but they halve the
-throughput to one particle per 256 cycles, which misses both the array's 16
-cycles per particle and the partition's 128. We therefore keep ``MAC_LANES`` at
-4, and the array is about 8 x 44,400 + 25,200 = 380,000 cells.
+at 3 and 36,720 at 2. Two lanes would come nearest 30,000, but they give a
+gather every 192 cycles, as 3 lanes do. That is within the 256 required at
+2 lanes but misses both the array's 16 cycles per particle and the
+partition's 128. We therefore keep ``MAC_LANES`` at 4, and the array is about
+8 x 44,400 + 25,200 = 380,000 cells.
 
 Floorplan
 ---------

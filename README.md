@@ -46,7 +46,7 @@ ran on the same databases. The build comes from the flow of commit 9439687,
 |---|---|---|---|
 | Array throughput (`bench_cycles_per_particle`) | at most 16 cycles | 13.55 | sign-off bench, `test=workload` |
 | Slowest partition (`bench_partition_cycles_per_particle`) | at most 128 cycles | 109.45 | same |
-| Latency of a particle at 4 lanes, from its second beat to its result at the top ports less the 9 fixed cycles of column 0, with arrivals paced so that no particle waits for a credit and every result taken at once | at most 256 cycles | 219 (`bench_latency_max`) | sign-off bench, `test=stalls` |
+| Latency of a particle at 4 lanes, second beat to result at the top ports less column 0's 9 fixed cycles, no credit waits or result backpressure | at most 256 cycles | 219 (`bench_latency_max`) | sign-off bench, `test=stalls` |
 | Bench runs | all pass | 12 of 12 at both levels on RTL, 24 netlist runs at each level | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.3% (partition), 99.1% and 97.9% (top) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | partition 29 and 20, top 27 and 18 | sign-off `mutants` |
@@ -183,6 +183,8 @@ make signoff THREADS=12 SIGNOFF_FLAGS="--release --record"   # the same with the
 make test PYTHON=/usr/bin/python3
 make handoff                     # writes the hand-off views into build/handoff
 make ir-maps                     # static IR pictures of both levels for runs/
+python3 scripts/gather_bias.py   # gather bias on a uniform field, about 1.5 minutes on 3 cores
+python3 scripts/packet_sweep.py  # cycles a particle against packet size at 4, 3 and 2 lanes, about 14 minutes
 ```
 
 `make signoff` runs the own checks beside the top's sign-off run, four at a
@@ -230,4 +232,4 @@ model, as does every power figure of the project, so they are estimates for the 
 Folders: `rtl/` (Verilog of `lane/`, `top/` and `common/`), `tb/` and
 `tests/` (benches, cases, unit tests), `model/` (reference model),
 `constraints/` (SDC of both levels), `flow/` (Tcl flow), `scripts/` (own
-checks), `signoff/` (sign-off configurations, locked limits, pending list).
+checks and the document figures), `signoff/` (sign-off configurations, locked limits, pending list).
