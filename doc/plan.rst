@@ -310,9 +310,11 @@ push on the same gathered fields. The largest relative error of \|u'\| is
 of \|u'\|.
 
 The gather carries a small bias of its own. Truncating the point weights makes
-a uniform field read between 0.99928 and 0.99977 of its value, up to 47/65536
-low. Because \|S\| never exceeds 2^39, the saturation of the conversion cannot
-act, and it stays only as a guard.
+a uniform field read between 0.99916 and 0.99983 of its value, up to 55/65536
+low, over every Fz for 131,081 pairs of weight fractions (Fx, Fy), 131,072 of
+them drawn at random (run record "Document figures", section Gather bias).
+Because \|S\| never exceeds 2^39, the saturation of the conversion cannot act,
+and it stays only as a guard.
 
 Tile switch protocol
 --------------------
@@ -354,9 +356,19 @@ compares the packet's number *P* with the oldest loaded tile *L*:
 - No tile loaded: the distributor waits.
 
 The loader needs 249 beats a tile plus the free flag's round trip, which
-brings back-to-back tiles to 267 cycles. A packet of *N* particles keeps the array busy for 16 *N* cycles at 4
-lanes, so the full rate holds for packets of at least 18 particles at 4 lanes
-and at least 12 at 2 or 3 lanes. The 128-bit tile stream sets this condition.
+brings back-to-back tiles to 267 cycles. It also waits for the buffer of the
+tile before last, which is freed only after that tile's last convert. The full
+rate (16 cycles a particle at 4 lanes, 24 at 2 or 3 lanes) therefore holds for
+packets of at least 20 particles at 4 lanes, and at 2 or 3 lanes for packets
+of a multiple of 8 particles from 16 up. At 2 lanes every packet size from 12
+up keeps the array within 32 cycles a particle, the required one particle per
+256 cycles of each partition taken over the eight. The round-robin gives the
+partitions unequal shares of a packet that is not a multiple of 8, and the
+least-used partition then returns one particle per 267.7 to 279.2 cycles,
+more than 256, at 13, 17 and 19 particles. These figures come from simulation of the top at 4,
+3 and 2 lanes, with both streams at full rate and every result taken at once,
+for packets of 8 to 64 particles (run record "Document figures", section
+Packet size).
 
 Malformed streams
 ~~~~~~~~~~~~~~~~~
@@ -381,9 +393,9 @@ Malformed streams
   packet, which is counted as a truncated particle. The markers are sent as for
   any other end of packet.
 
-After a core reset the loader waits for a header beat and the distributor for
-a beat with the packet-start flag. A reset between packets therefore costs
-nothing, and a reset in mid-stream costs at most one packet and one tile.
+A core reset loses the particles in flight and every tile already admitted,
+and their packets are then dropped as older. The streams resynchronize at the
+next header beat and the next beat with the packet-start flag.
 
 Configuration changes
 ~~~~~~~~~~~~~~~~~~~~~
@@ -393,15 +405,18 @@ the newest copy of the ring registers. A change is applied only when the array
 is drained:
 
 - the loader is between tiles and holds no loaded tile,
-- the distributor is between packets,
+- the distributor is between packets (a distributor that holds a packet's
+  first beat while it waits for the packet's tile counts as between packets,
+  so a change can apply before that tile is loaded),
 - every enabled partition is idle with both buffers free, and
 - the collector is empty.
 
 When the copy clears the enable or changes the mask, the core stops tile intake
 at the next tile boundary and keeps accepting packets until every tile already
 accepted has been used. It then applies the copy. Setting the enable with an
-unchanged mask applies at once. No accepted tile or packet is lost, and the
-active mask and enable are shown in ``STATUS``. The fresh copy that the core
+unchanged mask applies at once. With no partition enabled (active mask 0) the
+intake stays closed, as with the enable cleared. No accepted tile or packet is
+lost, and the active mask and enable are shown in ``STATUS``. The fresh copy that the core
 takes after a ring reset is handled the same way, so a ring reset alone in
 mid-traffic never changes the mask under a packet.
 
@@ -451,9 +466,12 @@ Input port and credit
 
 The slot holds one particle (four beats) or one marker. The partition grants
 its one credit by a pulse on ``lane_in_credit`` after reset, and again each
-time the slot empties, but never while the current gather has more than
-64 x CPC cycles left, where CPC is the number of cycles a column takes (1 at 4
-lanes, 2 at 2 or 3 lanes). This bounds the wait of a particle in the slot.
+time the slot empties, but never while the current gather has more than 64
+cycles left at 4 lanes, or more than 96 at 2 or 3 lanes. The window opens at
+the first column of Ez at 4 lanes and of Bx at 2 or 3 lanes. This bounds the
+wait of a particle in the slot and keeps its latency within the budget (384
+cycles at 2 or 3 lanes). With a sender that answers at once, gathers at 2 or 3
+lanes still start every 192 cycles.
 
 Gather
 ~~~~~~
@@ -466,12 +484,13 @@ current gather.
 
 The gather walks the components in the order Ex, Ey, Ez, Bx, By, Bz, and each
 component's 16 columns with ix outer and iy inner. Column *q* of the particle
-(0 to 95) is issued in cycle ``q * CPC`` after the start. At 4 lanes, lane *k*
-takes point *iz* = *k*. At 2 lanes a column takes two cycles, points 0 and 1
-then 2 and 3, so lane 0 sums points 0 and 2. At 3 lanes a column also takes two
-cycles, with points 0 to 2 and then point 3 in lane 0. The sum *S* is the same
-at every lane count. Field component *c* reaches the push unit no earlier than cycle
-``16 * CPC * (c + 1)`` and no later than cycle ``16 * CPC * (c + 1) + 12``
+(0 to 95) is issued in cycle ``q * CPC`` after the start, where CPC is the
+number of cycles a column takes (1 at 4 lanes, 2 at 2 or 3 lanes). At 4
+lanes, lane *k* takes point *iz* = *k*. At 2 lanes a column takes two cycles,
+points 0 and 1 then 2 and 3, so lane 0 sums points 0 and 2. At 3 lanes a
+column also takes two cycles, with points 0 to 2 and then point 3 in lane 0.
+The sum *S* is the same at every lane count. Field component *c* reaches the
+push unit no earlier than cycle ``16 * CPC * (c + 1)`` and no later than cycle ``16 * CPC * (c + 1) + 12``
 after the start, because the push unit's field registers hold other values
 until then.
 
@@ -529,10 +548,12 @@ the result credits are not withheld.
 The top adds fixed stages on both sides. From the handshake of a particle's
 second beat on ``particle_in`` to its last beat at the pins of column *j* takes
 6 + *j* cycles, and from ``lane_out_last`` at column *j* to ``result_out_tvalid``
-takes 3 + 2 *j* cycles, with no waiting. The bench measures the latency at the
-top ports and takes off the 9 cycles of column 0, so the figure it holds to 256
-overstates the far columns' latency by up to 9 cycles, and it includes any
-wait at the merge stages.
+takes 3 + 2 *j* cycles, with no waiting. Under load a particle also waits in
+the distributor for a partition's credit, so the latency at the top ports is
+not bounded (302 cycles with both streams at full rate). The bench measures
+the latency at the top ports and takes off the 9 cycles of column 0, so the
+figure it holds to 256 overstates the far columns' latency by up to 9 cycles,
+and it includes any wait at the merge stages.
 
 Clocks, resets and idle power
 -----------------------------
@@ -568,9 +589,10 @@ crossing handshake to idle and holds every port of its domain not ready.
      - 4 ``ring_clk`` cycles, clock running
      - synchronizer and the ring side of the core handshake
    * - ``trst_n``
-     - 4 ``tck`` cycles, clock running
-     - synchronizer, TAP controller, wrapper control and the TAP side of the
-       MBIST handshake
+     - any, ``tck`` may be stopped
+     - synchronizer, TAP controller, ``tdo_en`` and the MBIST start request at
+       once, wrapper control and the TAP side of the MBIST handshake at the
+       two ``tck`` edges that release the synchronizer
 
 At power-up ``trst_n`` must be asserted, or the TAP put in
 Test-Logic-Reset, before ``rst_n`` is released, as IEEE 1149.1 requires of
@@ -596,8 +618,11 @@ which needs 2 x 10 / 1.25 - 1 = 15 ``clk`` cycles. Shorter resets can lose the
 fresh copy, and below 8 cycles a result from before the reset can still leave
 the collector.
 
-A tile is admitted when the tile port takes its header, and the port closes
-only at a tile boundary. A packet's first beat can be taken while the
+A tile is admitted when the tile port takes its header. The port holds up to
+two beats ahead of the loader, so it can take a tile's header and first data
+beat and then hold ``tile_in_tready`` low until the loader starts the tile.
+From then to the tile's end it stays ready. Intake closes for a configuration
+change only at a tile boundary. A packet's first beat can be taken while the
 distributor waits for its tile, and the ready then stays low for the whole
 wait. After ``ring_rst_n`` the ring registers return to
 their reset values (array enable 1, mask all ones) and the core takes that copy
@@ -753,10 +778,11 @@ The weight unit (about 13,400 cells, with its five 16x16 point-weight
 multipliers), the MAC lanes (11,900) and the push unit (11,500) make up most
 of the partition. At the top, the result collector's merge FIFOs are half the
 cells. A flat synthesis of the partition gives 44,396 cells at 4 lanes, 40,770
-at 3 and 36,720 at 2. Two lanes would come nearest 30,000, but they halve the
-throughput to one particle per 256 cycles, which misses both the array's 16
-cycles per particle and the partition's 128. We therefore keep ``MAC_LANES`` at
-4, and the array is about 8 x 44,400 + 25,200 = 380,000 cells.
+at 3 and 36,720 at 2. Two lanes would come nearest 30,000, but they give a
+gather every 192 cycles, as 3 lanes do. That is within the 256 required at
+2 lanes but misses both the array's 16 cycles per particle and the
+partition's 128. We therefore keep ``MAC_LANES`` at 4, and the array is about
+8 x 44,400 + 25,200 = 380,000 cells.
 
 Floorplan
 ---------

@@ -80,9 +80,10 @@ lane_credits assertion").
      - Minimum length
      - Acts on
    * - ``trst_n``
-     - 4 ``tck`` cycles, ``tck`` running
-     - ``wrstn`` at once; the TAP state, instruction register and MBIST
-       handshake on the following ``tck`` edges
+     - any, ``tck`` may be stopped
+     - ``wrstn``, the TAP state, instruction register, ``tdo_en`` and MBIST
+       start request at once, the wrapper control and the TAP side of the
+       MBIST handshake at the two ``tck`` edges that release the synchronizer
    * - ``rst_n``
      - 16 ``clk`` cycles, ``clk`` running
      - the core of both levels, including the MBIST sequencer
@@ -90,9 +91,11 @@ lane_credits assertion").
      - 4 ``ring_clk`` cycles, ``ring_clk`` running
      - the ring node
 
-The TAP's state and instruction registers are reset on ``tck`` edges while
-the synchronized ``trst_n`` is low, not by an asynchronous clear, so
-``tck`` must run during the reset. Only ``wrstn`` acts without a clock edge.
+The synchronized ``trst_n`` clears the TAP controller, its instruction,
+``tdo``, ``tdo_en`` and the MBIST start request asynchronously, so ``trst_n``
+low puts the controller in Test-Logic-Reset with ``tdo`` disabled without any
+``tck`` edge. Test-Logic-Reset, by ``trst_n`` or by TMS, drops a
+pending MBIST start request.
 
 Scan
 ----
@@ -319,9 +322,9 @@ IEEE 1500 wrapper
 -----------------
 
 Each partition has a 3-bit WIR, a 1-bit WBY and a 244-cell WBR on ``wrck``,
-which is ``tck``. The WBR has 175 input cells and 69 output cells, one on
-every functional port, with a shift stage and an update stage. The cell map
-is in the PULI-FGP interface, section TAP instructions.
+which is ``tck``. WBY captures 0. The WBR has 175 input cells and 69 output
+cells, one on every functional port, with a shift stage and an update stage.
+The cell map is in the PULI-FGP interface, section TAP instructions.
 
 .. list-table:: Wrapper instructions
    :header-rows: 1
@@ -487,8 +490,9 @@ drained. In any other state, and during a run, it is refused and flagged.
      - every tile buffer is free, and intake opens
 
 A refused start sets MBIST_STATUS bit 2 and ``ERRORS`` bit 7 and leaves
-``STATUS`` bit 2 at 0. A ``trst_n`` during a run leaves the run going, and
-the status can be read once the TAP is out of reset.
+``STATUS`` bit 2 at 0. The refused flag stays set until the next accepted start
+or ``rst_n``. A ``trst_n`` during a run leaves the run going, and the status
+can be read once the TAP is out of reset.
 
 .. list-table:: MBIST results
    :header-rows: 1
