@@ -183,9 +183,10 @@ module push_lane_tb;
 
   // FIELD CHECK
   integer fields_seen = 0;
+  reg     traffic = 1'b1;
 
   always @(posedge clk)
-    if (dut.u_convert.field_valid) begin
+    if (traffic && dut.u_convert.field_valid) begin
       if (dut.u_convert.field_value !== expected_field[fields_seen]
           || dut.u_convert.field_index !== fields_seen % 6) begin
         $display("FAIL field %0d of particle %0d: index %0d value %h, expected %h",
@@ -209,13 +210,16 @@ module push_lane_tb;
     end
 
   // RESULTS AND THEIR CREDITS
+  // In the latency run the partition holds two to five beat credits at every edge, so
+  // that no result waits for one.
   integer beats_seen = 0;
   integer credit_delay = 0;
   integer credits_owed = 2;
+  integer credits_held = 0;
+  integer credit_target = 2;
+  reg     latency_run = 1'b0;
 
-  reg traffic = 1'b1;
-
-  always @(posedge clk)
+  always @(posedge clk) begin
     if (traffic && lane_out_valid) begin
       if (lane_out_data !== expected_beat[beats_seen] || lane_out_last !== beats_seen % 2) begin
         $display("FAIL result beat %0d: %h last %b, expected %h", beats_seen, lane_out_data,
@@ -225,19 +229,69 @@ module push_lane_tb;
       beats_seen   = beats_seen + 1;
       credits_owed = credits_owed + 1;
     end
+    if (lane_out_valid)
+      credits_held = credits_held - 1;
+  end
 
   always @(negedge clk) begin
     lane_out_credit = 1'b0;
-    if (rst_n && credits_owed > 0) begin
+    if (latency_run) begin
+      if (cycle % 13 == 0)
+        credit_target = 3 + (cycle * 7) % 3;
+      if (credits_held < credit_target) begin
+        lane_out_credit = 1'b1;
+        credits_held    = credits_held + 1;
+      end
+    end else if (rst_n && credits_owed > 0) begin
       if (credit_delay == 0) begin
         lane_out_credit = 1'b1;
         credits_owed    = credits_owed - 1;
+        credits_held    = credits_held + 1;
         credit_delay    = (cycle * 7) % 5;
       end else begin
         credit_delay = credit_delay - 1;
       end
     end
   end
+
+  // LATENCY
+  // From the edge that takes a particle's last beat at the pins to the edge that sees its
+  // lane_out_last beat, while results never wait for credits
+  localparam LATENCY_LIMIT  = MAC_LANES == 4 ? 256 : 384;
+  localparam LATENCY_ROUNDS = 2;
+
+  integer last_beat_cycle [0:63];
+  integer latency_sent = 0;
+  integer latency_beats = 0;
+  integer latency_worst = 0;
+  integer latency_worst_particle = -1;
+  integer latency_low_credit = 0;
+  integer latency;
+
+  always @(posedge clk)
+    if (latency_run) begin
+      if (lane_in_valid && lane_in_last && !lane_in_marker) begin
+        last_beat_cycle[latency_sent] = cycle;
+        latency_sent = latency_sent + 1;
+      end
+      if (lane_out_valid) begin
+        if (lane_out_data !== expected_beat[latency_beats % (2 * packet_size[0])] || lane_out_last !== latency_beats % 2) begin
+          $display("FAIL latency run result beat %0d: %h last %b, expected %h", latency_beats, lane_out_data,
+                   lane_out_last, expected_beat[latency_beats % (2 * packet_size[0])]);
+          errors = errors + 1;
+        end
+        if (lane_out_last) begin
+          latency = cycle - last_beat_cycle[latency_beats / 2];
+          if (latency > latency_worst) begin
+            latency_worst = latency;
+            latency_worst_particle = latency_beats / 2;
+          end
+        end
+        latency_beats = latency_beats + 1;
+      end
+      if (credits_held < 1)
+        latency_low_credit = latency_low_credit + 1;
+    end
 
   // MEMORY TEST STEPS
   task bist_step;
@@ -353,6 +407,32 @@ module push_lane_tb;
     end
 
     traffic = 1'b0;
+
+    // Latency: one tile, then its particles twice, each as soon as the slot credit comes
+    latency_run = 1'b1;
+    write_tile(0);
+    for (packet = 0; packet < LATENCY_ROUNDS; packet = packet + 1)
+      for (index = 0; index < packet_size[0]; index = index + 1)
+        send_particle(index);
+    send_marker;
+    wait (latency_beats == 2 * LATENCY_ROUNDS * packet_size[0]);
+    repeat (40) @(negedge clk);
+    latency_run = 1'b0;
+    $display("FIGURE worst_latency %0d", latency_worst);
+    if (latency_worst > LATENCY_LIMIT) begin
+      $display("FAIL latency %0d cycles (particle %0d of the latency run) above %0d", latency_worst,
+               latency_worst_particle, LATENCY_LIMIT);
+      errors = errors + 1;
+    end
+    if (latency_low_credit != 0) begin
+      $display("FAIL latency run: result credits short in %0d cycles", latency_low_credit);
+      errors = errors + 1;
+    end
+    if (lane_busy !== 1'b0 || tile_buffer_free !== 1'b1 || dut.u_cache.loaded !== 2'b00 || input_credits != 1) begin
+      $display("FAIL drain after the latency run: busy %b free %b loaded %b credits %0d", lane_busy,
+               tile_buffer_free, dut.u_cache.loaded, input_credits);
+      errors = errors + 1;
+    end
 
     // A disabled partition ignores the tile bus
     lane_enable = 1'b0;
