@@ -74,6 +74,8 @@ module fgp_array_tb;
   reg clk_stopped = 1'b0;                          // holds clk low for the WS_EXTEST test
   reg ring_clk = 1'b0;
   reg tck = 1'b0;
+  reg tck_stopped = 1'b0;                          // holds tck low for a TAP reset without tck edges
+  real tck_stretch_ns = 0.0;                       // added once to a low phase of tck
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns))
@@ -90,9 +92,25 @@ module fgp_array_tb;
     forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
   end
 
+  realtime ring_rise = 0.0;
+  realtime ring_step = 10.0;
+
+  always @(posedge ring_clk) begin
+    ring_step = $realtime - ring_rise;
+    ring_rise = $realtime;
+  end
+
   initial begin
     #7.1911;
-    forever #(tck_period_ns / 2.0) tck = ~tck;
+    forever begin
+      #(tck_period_ns / 2.0);
+      if (!tck && tck_stretch_ns > 0.0) begin
+        #(tck_stretch_ns);
+        tck_stretch_ns = 0.0;
+      end
+      if (!tck_stopped || tck)
+        tck = ~tck;
+    end
   end
 
   longint cycle = 0;
@@ -392,6 +410,15 @@ module fgp_array_tb;
       fail($sformatf("tdo_en high at edge %0d of a TAP reset", tap_reset_age + 1));
     tap_reset_age <= trst_n ? 0 : tap_reset_age + 1;
   end
+
+  // With tck stopped the TAP reset has no edge to act on, so it must clear tdo_en at once.
+  reg tdo_en_reported = 1'b0;
+
+  always @(posedge clk)
+    if (judging && !trst_n && tck_stopped && tdo_en !== 1'b0 && !tdo_en_reported) begin
+      fail($sformatf("tdo_en %b while trst_n is low with tck stopped", tdo_en));
+      tdo_en_reported = 1'b1;
+    end
 
   // PARTICLE STREAM BLOCKING
   integer blocked_run = 0;
@@ -736,6 +763,61 @@ module fgp_array_tb;
         repeat (TAP_RESET_CYCLES + 1) @(posedge tck);
         #(tck_period_ns * release_fraction);
         trst_n = 1'b1;
+      end
+    join
+    expect_reset();
+  endtask
+
+  // trst_n held low from power-up with tck stopped, ring_rst_n and then rst_n released
+  // after their minimum lengths
+  task automatic power_up_tck_stopped();
+    tck_stopped = 1'b1;
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    trst_n = 1'b1;
+    #0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    trst_n = 1'b0;
+    judging = 1'b1;
+    fork
+      begin
+        repeat (CORE_RESET_CYCLES) @(posedge clk);
+        wait (ring_rst_n);
+        @(posedge clk);
+        #(period_ns * release_fraction);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_CYCLES + 1) @(posedge ring_clk);
+        #(ring_period_ns * release_fraction);
+        ring_rst_n = 1'b1;
+      end
+    join
+    expect_reset();
+  endtask
+
+  // With trst_n never asserted, TMS high for eight tck cycles puts the TAP in
+  // Test-Logic-Reset before rst_n is released.
+  task automatic power_up_by_tms();
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    trst_n = 1'b1;
+    #0;
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    judging = 1'b1;
+    fork
+      begin
+        repeat (8) u_tap.move(1'b1);
+        @(posedge clk);
+        #(period_ns * release_fraction);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_CYCLES + 1) @(posedge ring_clk);
+        #(ring_period_ns * release_fraction);
+        ring_rst_n = 1'b1;
       end
     join
     expect_reset();
@@ -1329,14 +1411,14 @@ module fgp_array_tb;
     integer    held_beats;
     integer    tags_done;
     watchdog_us = 300.0;
-    power_up();
+    power_up_by_tms();
 
     // registers after reset
     ring_expect(REG_ID, RING_ID, 32'hFFFF_FFFF, "ID");
     ring_expect(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL");
     ring_expect(REG_MASK, 32'hFF, 32'hFFFF_FFFF, "MASK");
     wait_status(STATUS_SETTLED, status_of(8'hFF, 1'b1), "after reset");
-    check_counters("after reset");
+    check_counters("after reset, the TAP reset by TMS alone");
     check_lanes(8'h00, "after reset");
     ring_write_expect(REG_ID, 32'h0, RING_ID, "ID");
     ring_expect(REG_ID, RING_ID, 32'hFFFF_FFFF, "ID after a write");
@@ -1359,6 +1441,24 @@ module fgp_array_tb;
     u_ring.pass(u_ring.frame(2'd2, NODE ^ 4'd3, REG_ID, 32'hFFFF_FFFF));
     ring_expect(REG_MASK, 32'hFF, 32'hFFFF_FFFF, "MASK after frames for other nodes");
     ring_expect(REG_CONTROL, 32'h1, 32'hFFFF_FFFF, "CONTROL after frames for other nodes");
+
+    // With no partition in the mask the intake stays closed, though the enable is set, and
+    // the packet offered meanwhile is taken whole once a mask applies.
+    ring_write_expect(REG_MASK, 32'h00, 32'h00, "MASK");
+    wait_status(STATUS_SETTLED, status_of(8'h00, 1'b1), "mask 00");
+    case_read("short");
+    checker_take_case();
+    play_packets(0, 1);
+    wait_cycles(2000);
+    if (u_tiles.accepted != 0 || u_particles.accepted != 0)
+      fail($sformatf("mask 00 with the enable set: %0d tile beats and %0d particle beats taken", u_tiles.accepted,
+                     u_particles.accepted));
+    ring_expect(REG_STATUS, status_of(8'h00, 1'b1), STATUS_SETTLED, "STATUS with mask 00 and traffic offered");
+    ring_write_expect(REG_MASK, 32'hFF, 32'hFF, "MASK");
+    wait_results("packet offered under mask 00");
+    wait_streams("packet offered under mask 00");
+    wait_status(STATUS_SETTLED, status_of(8'hFF, 1'b1), "mask FF after mask 00");
+    check_counters("after mask 00");
 
     // traffic on a partial mask
     ring_write_expect(REG_MASK, 32'hA5, 32'hA5, "MASK");
@@ -1622,6 +1722,105 @@ module fgp_array_tb;
       bist_work = 1'b0;
   endtask
 
+  // running, done and refused alone
+  task automatic mbist_flags(output bit [2:0] flags);
+    bit [SCAN_LIMIT-1:0] out;
+    bit [3:0] captured;
+    u_tap.shift_ir(IR_MBIST_STATUS, captured);
+    u_tap.shift_dr('0, 3, out);
+    flags = out[2:0];
+    if (!flags[0] && (flags[1] || flags[2]))
+      bist_work = 1'b0;
+  endtask
+
+  // An MBIST start whose Update-DR comes lead clk cycles after the first byte of a CONTROL
+  // write that sets the enable, with a packet and its tile offered. Either the start is
+  // refused and the enable applies, or the run goes with the change pending to its end. A
+  // STATUS read that shows the run must find no beat taken before it was sent.
+  task automatic mbist_against_enable(input integer lead, input integer packet, output integer refused);
+    reg [31:0] value;
+    bit [2:0]  flags;
+    realtime   first_byte;
+    longint    start;
+    integer    tiles_before;
+    integer    particles_before;
+    integer    tiles_seen;
+    integer    particles_seen;
+    integer    run_seen;
+    integer    complained;
+    string     what;
+    what = $sformatf("MBIST start %0d cycles after the enable write", lead);
+    ring_write_expect(REG_CONTROL, 32'h0, 32'h0, "CONTROL");
+    wait_status(STATUS_SETTLED, status_of(8'hFF, 1'b0), {what, ": enable cleared"});
+    checker_take_case();
+    sources_at_packet(packet);
+    play_packets(packet, packet + 1);
+    tiles_before = u_tiles.accepted;
+    particles_before = u_particles.accepted;
+
+    // The tck and ring_clk edges keep nearly one phase, so a tck low phase is stretched to
+    // put the start's Update-DR, the 16th rising tck edge of its scans, exactly lead clk
+    // cycles after the ring_clk edge that takes the frame's first byte.
+    @(negedge tck);
+    first_byte = $realtime + 16.5 * tck_period_ns - lead * period_ns;
+    tck_stretch_ns = ring_rise - first_byte;
+    while (tck_stretch_ns < 0.0)
+      tck_stretch_ns = tck_stretch_ns + ring_step;
+    first_byte = first_byte + tck_stretch_ns;
+    fork
+      begin
+        mbist_start();
+        start = cycle;
+      end
+      begin
+        @(posedge ring_clk);
+        while ($realtime + ring_step < first_byte - 0.1)
+          @(posedge ring_clk);
+        #0.01;
+        ring_write_expect(REG_CONTROL, 32'h1, 32'h1, "CONTROL");
+      end
+    join
+
+    run_seen = 0;
+    complained = 0;
+    value = 32'b0;
+    while (!(value & STATUS_ENABLE) && cycle - start < 2 * MBIST_CYCLE_LIMIT) begin
+      tiles_seen = u_tiles.accepted;
+      particles_seen = u_particles.accepted;
+      ring_read(REG_STATUS, value);
+      if (value & STATUS_MBIST) begin
+        if (!complained && ((value & STATUS_ENABLE) || !(value & STATUS_PENDING))) begin
+          fail($sformatf("%s: STATUS %h, MBIST running without the enable change pending", what, value));
+          complained = 1;
+        end
+        if (!complained && (tiles_seen != tiles_before || particles_seen != particles_before)) begin
+          fail($sformatf("%s: %0d tile and %0d particle beats taken before a STATUS read that shows the run", what,
+                         tiles_seen - tiles_before, particles_seen - particles_before));
+          complained = 1;
+        end
+        run_seen = 1;
+      end
+    end
+    if (!(value & STATUS_ENABLE))
+      fail($sformatf("%s: STATUS %h, the enable never applied", what, value));
+
+    ring_read(REG_ERRORS, value);
+    refused = (value & ERROR_MBIST_REFUSED) != 0;
+    mbist_flags(flags);
+    if (refused && run_seen)
+      fail($sformatf("%s: ERRORS %h shows the start refused after a run", what, value));
+    else if (refused && !flags[2])
+      fail($sformatf("%s: ERRORS %h but MBIST_STATUS %b not refused", what, value, flags));
+    else if (!refused && !run_seen)
+      fail($sformatf("%s: ERRORS %h, the start neither refused nor run", what, value));
+    else if (!refused && (!flags[1] || flags[2]))
+      fail($sformatf("%s: MBIST_STATUS %b after the run, expected done", what, flags));
+    if (refused)
+      ring_write_expect(REG_ERRORS, ERROR_MBIST_REFUSED, 32'b0, "ERRORS");
+    wait_results(what);
+    wait_streams(what);
+  endtask
+
   // Polls MBIST_STATUS until done. Returns the clk cycles from the start's Update-DR.
   task automatic mbist_wait(input longint start, input string what, output longint cycles);
     bit [66:0] status;
@@ -1763,13 +1962,30 @@ module fgp_array_tb;
     reg [31:0] value;
     integer    length;
     integer    single = 0;
+    integer    refused;
+    string     outcomes;
     integer    position;
     integer    position_low;
     integer    position_high;
     longint    start;
     longint    cycles;
-    watchdog_us = 900.0;
-    power_up();
+    watchdog_us = 1200.0;
+
+    // A packet with trst_n low and tck stopped since power-up, then the TAP's reset released
+    // with tck running
+    power_up_tck_stopped();
+    ring_first_read(REG_ID, value);
+    if (value !== RING_ID)
+      fail($sformatf("ID after a power-up with tck stopped reads %h", value));
+    wait_status(STATUS_SETTLED, status_of(8'hFF, 1'b1), "after a power-up with tck stopped");
+    case_read("short");
+    checker_take_case();
+    play_packets(0, 1);
+    wait_results("packet with tck stopped");
+    wait_streams("packet with tck stopped");
+    check_counters("after a power-up with tck stopped");
+    tck_stopped = 1'b0;
+    tap_reset();
 
     // IDCODE after the reset, and after Test-Logic-Reset by TMS
     u_tap.idle(TAP_SETTLE_CYCLES);
@@ -1865,6 +2081,18 @@ module fgp_array_tb;
     u_tap.idle(TAP_SETTLE_CYCLES);
     mbist_wait(start, "MBIST across a TAP reset", cycles);
     ring_expect(REG_ERRORS, expect_errors, 32'hFFFF_FFFF, "ERRORS after MBIST");
+
+    // MBIST starts against an enable, over leads of the ring frame that bring both to the
+    // core in the same and in nearby cycles. The enable wins from a lead of about 17 cycles.
+    outcomes = "";
+    case_read("short");
+    for (int lead = 4; lead <= 32; lead++) begin
+      mbist_against_enable(lead, lead % 4, refused);
+      outcomes = {outcomes, refused ? "e" : "r"};
+    end
+    $display("MBIST start 4 to 32 cycles after an enable write: %s (r run first, e enable first)", outcomes);
+    settle();
+    check_counters("after the MBIST starts against the enable");
 
     // The boundary cells are compared with the array enabled and idle, so that lane_enable
     // follows the mask alone.
