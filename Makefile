@@ -213,8 +213,9 @@ early-check:
 	$(SIGNOFF) signoff/push_lane.toml --early build/push_lane/3_place.odb --out build/signoff/push_lane.early
 	$(SIGNOFF) signoff/fgp_array.toml --early build/fgp_array/1_synth.v --out build/signoff/fgp_array.early
 
-# Four-state reset check of both levels. A copy of the partition without the slot's reset
-# must fail it first, so that a pass below means something.
+# Four-state reset check of both levels, and of the top with tck stopped and trst_n held
+# low. A copy of the partition without the slot's reset, and one of the top whose tdo_en has
+# no reset, must fail it first, so that a pass below means something.
 .PHONY: reset-xcheck reset-xcheck-netlist
 
 XCHECK ?= build/reset_xcheck
@@ -224,7 +225,11 @@ reset-xcheck:
 	$(PYTHON) scripts/reset_xcheck.py push_lane --fault tests/faults/slot_particle_reset.patch --out $(XCHECK) | tee $(XCHECK)/fault.log; test $${PIPESTATUS[0]} -eq 1
 	grep -q "^FAIL lane_busy" $(XCHECK)/fault.log
 	@echo "reset check fails on the copy without the slot reset, as it must"
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --tck-stopped --fault tests/faults/tap_tdo_enable_reset.patch --out $(XCHECK) | tee $(XCHECK)/tck_stopped_fault.log; test $${PIPESTATUS[0]} -eq 1
+	grep -q "^FAIL tdo_en" $(XCHECK)/tck_stopped_fault.log
+	@echo "reset check with tck stopped fails on the copy whose tdo_en has no reset, as it must"
 	$(PYTHON) scripts/reset_xcheck.py push_lane fgp_array --out $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --tck-stopped --out $(XCHECK)
 
 # The netlist copy whose pin reset register feeds back its own output never leaves reset,
 # and the top netlist whose trst_n is never asserted never resets its TAP.

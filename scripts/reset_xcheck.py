@@ -1,4 +1,5 @@
 import argparse
+import copy
 import glob
 import json
 import os
@@ -117,7 +118,7 @@ LEVELS = {
 }
 
 
-def bench_text(top, level, held_high=()):
+def bench_text(top, level, held_high=(), held_low=(), stopped=()):
     clocks = level["clocks"]
     resets = level["resets"]
     fastest = min(clocks, key=clocks.get)
@@ -126,15 +127,18 @@ def bench_text(top, level, held_high=()):
     # CLOCKS
     for clock, period in clocks.items():
         lines.append(f"  reg {clock} = 1'b0;")
-        lines.append(f"  always #{period / 2} {clock} = !{clock};")
+        if clock not in stopped:
+            lines.append(f"  always #{period / 2} {clock} = !{clock};")
     lines.append("")
 
     # RESETS
     # Each reset falls at time zero, once every process has started, so that the asynchronous
     # clears see the edge, and rises on a falling edge of its clock after its minimum length.
-    # A reset in held_high is never asserted and counts as released at time zero.
+    # A reset in held_high is never asserted and counts as released at time zero. One in
+    # held_low is never released, and what it covers is judged from the first edge of the
+    # fastest clock.
     for reset in resets:
-        release = "0.0" if reset in held_high else "1.0e9"
+        release = "0.0" if reset in held_high or reset in held_low else "1.0e9"
         lines += [f"  reg {reset} = 1'b1;", f"  realtime {reset}_release = {release};"]
     lines.append("")
     for reset, (clock, length, window, after) in resets.items():
@@ -144,8 +148,11 @@ def bench_text(top, level, held_high=()):
             "  initial begin",
             "    #0;",
             f"    {reset} = 1'b0;",
-            f"    repeat ({length}) @(posedge {clock});",
         ]
+        if reset in held_low:
+            lines += ["  end", ""]
+            continue
+        lines.append(f"    repeat ({length}) @(posedge {clock});")
         if after:
             lines.append(f"    wait ({after}_release < 1.0e9);")
         lines += [
@@ -177,9 +184,13 @@ def bench_text(top, level, held_high=()):
     # edge of the slower clocks.
     watched = {name: reset for name, reset in level["judged"].items()}
     watched.update({name: reset for name, (width, reset) in level["reported"].items()})
-    for name, reset in watched.items():
+
+    def judged_from(reset):
         clock, length, window, after = resets[reset]
-        start = f"{reset}_release + {window * clocks[clock]}"
+        return f"{clocks[fastest]}" if reset in held_low else f"{reset}_release + {window * clocks[clock]}"
+
+    for name, reset in watched.items():
+        start = judged_from(reset)
         lines += [
             f"  integer {name}_checked = 0;",
             f"  integer {name}_unknown = 0;",
@@ -208,14 +219,16 @@ def bench_text(top, level, held_high=()):
     # The run lasts RUN_CYCLES of the fastest clock after the last release.
     def release(reset):
         clock, length, window, after = resets[reset]
+        if reset in held_low:
+            return 0.0
         own = length * clocks[clock]
         return (max(own, release(after)) if after else own) + clocks[clock]
 
     last = max(release(reset) for reset in resets)
     lines += ["  initial begin", f"    #{last + RUN_CYCLES * clocks[fastest]};"]
     for name, reset in watched.items():
-        lines.append(f'    $display("XCHECK {name} {reset} %0d %0d %0.3f %0.3f %b", {name}_checked, {name}_unknown, '
-                     f"{name}_first, {reset}_release, {name});")
+        lines.append(f'    $display("XCHECK {name} {reset} %0d %0d %0.3f %0.3f %0.3f %b", {name}_checked, '
+                     f"{name}_unknown, {name}_first, {reset}_release, {judged_from(reset)}, {name});")
     if "tdo_en" in outputs:
         lines.append('    $display("XCHECK tdo_en_high %0d", tdo_enabled);')
     lines += ["    $finish;", "  end", "", "endmodule", ""]
@@ -250,12 +263,16 @@ def looped_copy(netlist, instance, build):
     return copy
 
 
-def run_level(top, files, build, netlists=False, held_high=()):
-    level = LEVELS[top]
+def run_level(top, files, build, netlists=False, held_high=(), held_low=(), stopped=()):
+    level = copy.deepcopy(LEVELS[top])
+    # With the TAP's reset held, the core's reset follows the ring's.
+    for reset, (clock, length, window, after) in level["resets"].items():
+        if after in held_low:
+            level["resets"][reset] = (clock, length, window, "ring_rst_n")
     os.makedirs(build, exist_ok=True)
     bench = os.path.join(build, "reset_xcheck_tb.v")
     with open(bench, "w") as handle:
-        handle.write(bench_text(top, level, held_high))
+        handle.write(bench_text(top, level, held_high, held_low, stopped))
 
     # BUILD
     # The cell files are libraries, so only the cells in use are read. Icarus answers their
@@ -308,12 +325,15 @@ def run_level(top, files, build, netlists=False, held_high=()):
         if record[0] == "tdo_en_high":
             tdo_high = int(record[1])
             continue
-        name, reset, checked, unknown, first, release, last = record
+        name, reset, checked, unknown, first, release, start, last = record
         checked = int(checked)
         unknown = int(unknown)
+        start = float(start)
         clock, length, window, after = level["resets"][reset]
-        start = float(release) + window * level["clocks"][clock]
-        cycles = f"{checked} cycles from {start:.3f} ns ({reset} released at {float(release):.3f} ns, {window} {clock} cycles)"
+        if reset in held_low:
+            cycles = f"{checked} cycles from {start:.3f} ns ({reset} held low)"
+        else:
+            cycles = f"{checked} cycles from {start:.3f} ns ({reset} released at {float(release):.3f} ns, {window} {clock} cycles)"
         if name not in level["judged"]:
             print(f"DATA {name}: unknown in {unknown} of {cycles}, not judged")
         elif unknown == 0 and checked > 0:
@@ -322,7 +342,10 @@ def run_level(top, files, build, netlists=False, held_high=()):
         else:
             failed += 1
             print(f"FAIL {name}: unknown in {unknown} of {cycles}, first at {float(first):.3f} ns")
-    if tdo_high is not None:
+    if tdo_high and "trst_n" in held_low:
+        failed += 1
+        print(f"FAIL tdo_en: high in {tdo_high} cycles while trst_n is low")
+    elif tdo_high is not None:
         print(f"DATA tdo_en high in {tdo_high} cycles, so tdo is not judged")
     # Every failed assertion fails the run, each place counted once.
     for location, count in sorted(assertions.items()):
@@ -340,6 +363,8 @@ def main():
     parser.add_argument("--netlists", action="store_true", help="the files of --files are gate-level netlists")
     parser.add_argument("--no-trst", action="store_true",
                         help="the top's trst_n is never asserted and the core's reset does not wait for it")
+    parser.add_argument("--tck-stopped", action="store_true",
+                        help="the top's tck never runs and its trst_n stays asserted")
     parser.add_argument("--out", default="build/reset_xcheck", help="folder of the levels' build folders")
     parser.add_argument("--loop", metavar="INSTANCE",
                         help="feeds this register's QN to its D in a copy of the first netlist, so that it keeps "
@@ -351,6 +376,8 @@ def main():
         parser.error("--netlists needs --files")
     if arguments.loop and not arguments.netlists:
         parser.error("--loop needs --netlists")
+    if arguments.no_trst and arguments.tck_stopped:
+        parser.error("--no-trst and --tck-stopped exclude each other")
 
     failed = 0
     for top in arguments.levels:
@@ -372,14 +399,21 @@ def main():
             files = [copy if name == target else name for name in files]
             print(f"{top}: {target} replaced by a copy with {arguments.fault}")
         held_high = []
+        held_low = []
+        stopped = []
+        if (arguments.no_trst or arguments.tck_stopped) and "trst_n" not in LEVELS[top]["resets"]:
+            print(f"{top} has no trst_n")
+            sys.exit(2)
         if arguments.no_trst:
-            if "trst_n" not in LEVELS[top]["resets"]:
-                print(f"{top} has no trst_n")
-                sys.exit(2)
             build += "-no_trst"
             held_high = ["trst_n"]
             print(f"{top}: trst_n never asserted, and rst_n released after its own length alone")
-        result = run_level(top, files, build, arguments.netlists, held_high)
+        if arguments.tck_stopped:
+            build += "-tck_stopped"
+            held_low = ["trst_n"]
+            stopped = ["tck"]
+            print(f"{top}: tck stopped and trst_n held low, and rst_n released after ring_rst_n")
+        result = run_level(top, files, build, arguments.netlists, held_high, held_low, stopped)
         if result is None:
             sys.exit(2)
         failed += result
