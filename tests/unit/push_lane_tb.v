@@ -4,9 +4,9 @@ module push_lane_tb;
 
   parameter MAC_LANES = 4;
 
-  localparam CPC       = MAC_LANES == 4 ? 1 : 2;
-  localparam PARTICLES = 15;
-  localparam TILES     = 4;
+  localparam CREDIT_WINDOW = MAC_LANES == 4 ? 64 : 96;   // gather cycles left once the slot credit may go
+  localparam PARTICLES     = 15;
+  localparam TILES         = 4;
 
   // CLOCKS AND PORTS
   reg clk  = 1'b0;
@@ -527,8 +527,8 @@ module push_lane_tb;
     end
 
     $display("FIGURE worst_slot_wait %0d", worst_wait);
-    if (worst_wait > 64 * CPC + 2) begin
-      $display("FAIL slot wait %0d above 64 x CPC", worst_wait);
+    if (worst_wait > CREDIT_WINDOW + 2) begin
+      $display("FAIL slot wait %0d above the credit window of %0d cycles", worst_wait, CREDIT_WINDOW);
       errors = errors + 1;
     end
     if (errors == 0)
