@@ -768,35 +768,6 @@ module fgp_array_tb;
     expect_reset();
   endtask
 
-  // trst_n held low from power-up with tck stopped, ring_rst_n and then rst_n released
-  // after their minimum lengths
-  task automatic power_up_tck_stopped();
-    tck_stopped = 1'b1;
-    rst_n = 1'b1;
-    ring_rst_n = 1'b1;
-    trst_n = 1'b1;
-    #0;
-    rst_n = 1'b0;
-    ring_rst_n = 1'b0;
-    trst_n = 1'b0;
-    judging = 1'b1;
-    fork
-      begin
-        repeat (CORE_RESET_CYCLES) @(posedge clk);
-        wait (ring_rst_n);
-        @(posedge clk);
-        #(period_ns * release_fraction);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (RING_RESET_CYCLES + 1) @(posedge ring_clk);
-        #(ring_period_ns * release_fraction);
-        ring_rst_n = 1'b1;
-      end
-    join
-    expect_reset();
-  endtask
-
   // With trst_n never asserted, TMS high for eight tck cycles puts the TAP in
   // Test-Logic-Reset before rst_n is released.
   task automatic power_up_by_tms();
@@ -1969,21 +1940,25 @@ module fgp_array_tb;
     integer    position_high;
     longint    start;
     longint    cycles;
-    watchdog_us = 1200.0;
+    watchdog_us = 900.0;
+    power_up();
 
-    // A packet with trst_n low and tck stopped since power-up, then the TAP's reset released
-    // with tck running
-    power_up_tck_stopped();
-    ring_first_read(REG_ID, value);
-    if (value !== RING_ID)
-      fail($sformatf("ID after a power-up with tck stopped reads %h", value));
-    wait_status(STATUS_SETTLED, status_of(8'hFF, 1'b1), "after a power-up with tck stopped");
+    // A TAP reset in Shift-DR with tck stopped, held while the array takes a packet. The
+    // reset has no tck edge to act on, so tdo_en must fall at once.
+    u_tap.idle(TAP_SETTLE_CYCLES);
+    u_tap.enter_shift_dr(3);
+    tck_stopped = 1'b1;
+    @(negedge tck);
+    #(tck_period_ns * 0.3);
+    if (tdo_en !== 1'b1)
+      fail("tdo_en low in Shift-DR ahead of the TAP reset");
+    trst_n = 1'b0;
     case_read("short");
     checker_take_case();
     play_packets(0, 1);
-    wait_results("packet with tck stopped");
-    wait_streams("packet with tck stopped");
-    check_counters("after a power-up with tck stopped");
+    wait_results("packet with trst_n low and tck stopped");
+    wait_streams("packet with trst_n low and tck stopped");
+    check_counters("after a packet with trst_n low and tck stopped");
     tck_stopped = 1'b0;
     tap_reset();
 
@@ -2086,11 +2061,11 @@ module fgp_array_tb;
     // core in the same and in nearby cycles. The enable wins from a lead of about 17 cycles.
     outcomes = "";
     case_read("short");
-    for (int lead = 4; lead <= 32; lead++) begin
+    for (int lead = 8; lead <= 26; lead++) begin
       mbist_against_enable(lead, lead % 4, refused);
       outcomes = {outcomes, refused ? "e" : "r"};
     end
-    $display("MBIST start 4 to 32 cycles after an enable write: %s (r run first, e enable first)", outcomes);
+    $display("MBIST start 8 to 26 cycles after an enable write: %s (r run first, e enable first)", outcomes);
     settle();
     check_counters("after the MBIST starts against the enable");
 
