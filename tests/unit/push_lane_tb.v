@@ -289,7 +289,7 @@ module push_lane_tb;
         end
         latency_beats = latency_beats + 1;
       end
-      if (credits_held < 1)
+      if (credits_held < 2)
         latency_low_credit = latency_low_credit + 1;
     end
 
