@@ -253,11 +253,11 @@ idle-enables:
 	mkdir -p $(IDLE)
 	! $(PYTHON) scripts/idle_enables.py --mutant 14 --out $(IDLE) > $(IDLE)/mutant_14.log 2>&1
 	grep -q "^FAIL mutant 14 .*clock gate u_gate_mbist enabled" $(IDLE)/mutant_14.log
-	! $(PYTHON) scripts/idle_enables.py --mutant 104 --out $(IDLE) > $(IDLE)/mutant_104.log 2>&1
-	grep -q "^FAIL mutant 104 .*SRAM u_lane_2.u_cache.u_bank_._a read" $(IDLE)/mutant_104.log
-	! $(PYTHON) scripts/idle_enables.py --mutant 108 --out $(IDLE) > $(IDLE)/mutant_108.log 2>&1
-	grep -q "^FAIL mutant 108 .*clock gate u_lane_6.u_\(root\|output\)_gate enabled" $(IDLE)/mutant_108.log
-	@echo "idle check fails on mutants 14, 104 and 108, as it must"
+	! $(PYTHON) scripts/idle_enables.py --mutant 103 --out $(IDLE) > $(IDLE)/mutant_103.log 2>&1
+	grep -q "^FAIL mutant 103 .*SRAM u_lane_2.u_cache.u_bank_._a read" $(IDLE)/mutant_103.log
+	! $(PYTHON) scripts/idle_enables.py --mutant 107 --out $(IDLE) > $(IDLE)/mutant_107.log 2>&1
+	grep -q "^FAIL mutant 107 .*clock gate u_lane_6.u_\(root\|output\)_gate enabled" $(IDLE)/mutant_107.log
+	@echo "idle check fails on mutants 14, 103 and 107, as it must"
 	$(PYTHON) scripts/idle_enables.py --out $(IDLE)
 
 # NETLIST SIMULATIONS

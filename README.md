@@ -66,7 +66,7 @@ ran on the same databases. The build comes from the flow of commit 9439687,
 | Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.7%, reported and not judged | `make idle-power-check` |
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged; on the RTL in Icarus 5,920 cycles with no failed assertion | `make mbist-netlist`, `runs/mbist_bench_rtl.rst` |
-| Idle clock gates and SRAM reads | off when idle | all 12 bench runs pass with the check; sign-off mutants 14, 104 and 108 each fail it | `make idle-enables`, `runs/idle_enables.rst` |
+| Idle clock gates and SRAM reads | off when idle | all 12 bench runs pass with the check; sign-off mutants 14, 103 and 107 each fail it | `make idle-enables`, `runs/idle_enables.rst` |
 | Flat timing across the levels | met | met in every mode: setup +7.1 ps (capture, SS), hold +1.5 ps (func, FF) | `make flat-timing`, `runs/flat_timing.txt` |
 | Port-register skew across the levels | each partition's port registers and the top's registers at the other end within 5% of the period or 30 ps of their common mean (62.5 ps for `clk`), at SS and FF | 24 of 8,778 registers beyond at SS, worst +104.1 ps; 34 of 8,776 at FF, worst +86.0 ps (seventh pass: 27 and 137); pairs beyond 30 ps, the earlier rule: 8,765 of 13,317 at SS | `make port-skew` (open), `runs/port_skew_SS.txt`, `runs/port_skew_FF.txt` |
 | Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels, and on the final netlists (partition 7 of 7 outputs, top 5 of 5) | `make reset-xcheck`, `make reset-xcheck-netlist`, `runs/reset_xcheck.rst` |
@@ -136,7 +136,7 @@ Weaknesses that we found and list:
   (bit 0 of a `>= 2` compare on three bits); at the top, one unreachable
   leading-zero bit (the sums stay below 2^39) and one equivalent MAC buffer
   enable. Three more at the top only keep a clock gate or SRAM reads on
-  (14, 104, 108). The bench's idle check catches each of them
+  (14, 103, 107). The bench's idle check catches each of them
   (`make idle-enables`, `runs/idle_enables.rst`), but it reads inside the
   design, which the sign-off's bench may not, so it is built only with
   `IDLE_ENABLES` and the sign-off's mutant count still lists them.
