@@ -1039,7 +1039,7 @@ module fgp_array_tb;
     wait_status(STATUS_SETTLED, status_of(8'hF7, 1'b1), "core reset, fresh copy");
     check_lanes(8'hF7, "after core reset");
 
-    // a clean reset between packets costs nothing
+    // a reset with the array drained loses nothing
     random_phase();
     fork
       core_reset();
