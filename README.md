@@ -18,29 +18,34 @@ eight partitions in two rows with their SRAM macros along the outer edges,
 the spine between the rows, and the west block at the left edge. The top's
 own cells are grey. `runs/fgp_array_final.png` shows the routed GDS.
 
-The current build repeats the seventh pass up to its patch stage and then
-balances the top's clock against each partition's port registers in the
-trim stage (`runs/fgp_array_balance.rst`). On that build both levels pass
-the sign-off command: `SIGNOFF PASS push_lane: 29 passed`
-(`runs/balance_push_lane_signoff.txt`) and, run after it,
-`SIGNOFF PASS fgp_array: 29 passed` with `levels` judged
-(`runs/balance_fgp_array_signoff.txt`, `runs/balance_signoff.rst`).
+The RTL last changed at commits 5b813ee and b2c97de: the intake stays
+closed at mask 0, an MBIST start and a configuration change that sets the
+enable take effect in one order, the TAP resets asynchronously, and the
+partition's credit window at 2 or 3 lanes keeps the 2-lane latency within
+384 cycles. Both levels are being laid out again from that RTL, from an
+empty build folder, with the flow of commit 604862c
+(`runs/mends_build.rst`). On that build the partition passes the sign-off
+command, `SIGNOFF PASS push_lane: 29 passed`
+(`runs/mends_push_lane_signoff.txt`), with the figures of the earlier
+build. The top has been routed with 0 violations, and its ECO, patch, trim
+and final stages and its sign-off are still to run.
 
-The design is **not signed off** as a whole, because one of the project's
-own checks fails after three attempts: the port-register skew across the
-levels, with 24 registers at SS and 34 at FF beyond 62.5 ps of their
-partition group's mean (`runs/port_skew_attempts.rst`). `signoff/pending`
-lists it with its figure. The RTL is frozen at commit 81e768a.
+The design is **not signed off**. The top of the mended RTL has no sign-off
+yet, and one of the project's own checks fails after three attempts on the
+earlier build: the port-register skew across the levels, with 24 registers
+at SS and 34 at FF beyond 62.5 ps of their partition group's mean
+(`runs/port_skew_attempts.rst`). `signoff/pending` lists it with its
+figure.
 
 ## Targets and results
 
-Partition figures come from its sign-off run on the current build
-(`runs/balance_push_lane_signoff.txt`), top figures from the top's run on
-that build (`runs/balance_fgp_array_signoff.txt`), and the own checks
-ran on the same databases. The build comes from the flow of commit 9439687,
-12 threads, and the partition's databases are the seventh pass's
-(`runs/push_lane_final.rst`). The views' input-pin slew limit came later
-(`runs/views_slew.rst`) and has not been built.
+Partition figures come from its sign-off run on the build of the mended RTL
+(`runs/mends_push_lane_signoff.txt`). Top figures and the own checks come
+from the earlier build, whose top is from the RTL before the mends and the
+flow of commit 9439687 (`runs/balance_fgp_array_signoff.txt`,
+`runs/fgp_array_balance.rst`); they stand until the top of the mended RTL is
+signed off. Bench, coverage and mutant figures are those of the current RTL
+and benches.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -49,19 +54,19 @@ ran on the same databases. The build comes from the flow of commit 9439687,
 | Latency of a particle at 4 lanes, second beat to result at the top ports less column 0's 9 fixed cycles, no credit waits or result backpressure | at most 256 cycles | 219 (`bench_latency_max`) | sign-off bench, `test=stalls` |
 | Bench runs | all pass | 12 of 12 at both levels on RTL, 24 netlist runs at each level | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.3% (partition), 99.1% and 97.9% (top) | sign-off `coverage` |
-| Mutants | 26 of 30 and 14 of 20 | partition 29 and 20, top 27 and 18 | sign-off `mutants` |
+| Mutants | 26 of 30 and 14 of 20 | partition 30 and 20, top 27 and 18 | sign-off `mutants` |
 | Size at `MAC_LANES` = 4 | plan estimate of about 254,000 cells (8 x 30,000 + 14,000) and 64 macros | 393,304 cells after synthesis (8 x 46,114 + 24,392, `synth_cells`), 365,208 without buffers and ties (`all_levels_cells`), 431,819 placed; 64 macros | sign-off `size` and `levels`, `make slvt-check` |
-| Partition outline (goal `die_area_um2`) | at most 18,896 um2 | 18,895.68 um2 (194.4 x 97.2 um), goal judged and met | sign-off `goals`, `runs/balance_push_lane_signoff.txt` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/balance_push_lane_signoff.txt` |
+| Partition outline (goal `die_area_um2`) | at most 18,896 um2 | 18,895.68 um2 (194.4 x 97.2 um), goal judged and met | sign-off `goals`, `runs/mends_push_lane_signoff.txt` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/mends_push_lane_signoff.txt` |
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% | `make utilization-check` |
 | Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the final netlists, with `scan_en` changed and `scan_out` sampled only on 10 ns shift-cycle boundaries | placement stage, `make scan-shift`, `runs/scan_protocol.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, `levels` judged | `runs/balance_fgp_array_signoff.txt` |
+| Top sign-off | SIGNOFF PASS | earlier build: SIGNOFF PASS, 29 checks, `levels` judged; mended RTL: open | `runs/balance_fgp_array_signoff.txt` |
 | Top setup, every mode | met | +19.3 ps (flow final +21.6 ps at SS; seventh pass +11.1 ps) | sign-off `slack` |
 | Top hold, every mode | met | +1.5 ps (flow final +3.3 ps at FF; seventh pass +2.2 ps) | sign-off `slack` |
 | Top slew | 320 ps | met on every pin in every mode and corner | sign-off `electrical` |
 | Top clock-pin slew at TT | 60 ps | 32.2 ps | sign-off `clocks` |
-| Top DRC, LVS, routing, grid, crossings, levels | clean | pass | sign-off |
+| Top DRC, LVS, routing, grid, crossings, levels | clean | pass on the earlier build, with `clk` and `ring_clk` then declared related; crossings with the ring judged pass on the mended top's floorplan database (`runs/ring_crossings.rst`) | sign-off |
 | SLVT share | at most 35% of cells | 8.1% (partition), 4.8% (top), 7.9% (array) | `make slvt-check` |
 | Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.7%, reported and not judged | `make idle-power-check` |
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
@@ -73,11 +78,19 @@ ran on the same databases. The build comes from the flow of commit 9439687,
 
 ## Closed and open
 
-Closed: both levels from RTL to GDS and views, signed off in every mode,
-with setup, hold, slew and clock-pin slew met at the top and flat timing met
-across the levels. How each pass got there is in `runs/history.rst`.
+Closed: both levels from RTL to GDS and views, signed off in every mode on
+the earlier build, with setup, hold, slew and clock-pin slew met at the top
+and flat timing met across the levels. The four RTL mends, each with a test
+that fails on the RTL before it (`make test`), and the partition of the
+mended RTL, signed off. How each pass got there is in `runs/history.rst`.
 
 Open:
+
+- The top of the mended RTL: its ECO, patch, trim and final stages, its
+  sign-off with the ring crossings judged on the final netlist, and the own
+  checks on that build (`runs/mends_build.rst`). The earlier build's
+  netlists hold the RTL before the mends, so its sign-off does not stand
+  for the current RTL.
 
 - Port-register skew across the levels, after three attempts
   (`runs/port_skew_attempts.rst`). Every register beyond the rule is a
@@ -90,16 +103,14 @@ Open:
   from 27 to 24, and delay buffers before the last routing cost hold
   (-30.5 ps on a scan path) and were dropped. The next step is in the top's
   tree stage.
-- Slew into the partitions. The views stage now gives every input pin of
-  the partition's views a 320 ps limit (`runs/views_slew.rst`), and the
-  top's timing then sees 5 pins at 368 to 380 ps at SS. The top is being
-  rebuilt with those views (`runs/views_slew_build.rst`). It passed routing
-  with fewer slew misses to repair (41 against 234 after global route), and
-  its ECO round crashed in the resizer's buffer removal, which the top's
-  round now leaves out. With that the round routed with 0 violations, and
-  the patch stage's repair, ahead of its routing, mended the one partition pin beyond
-  the limit (`u_lane_0/scan_in[0]`, 334.6 ps). The sign-off's verdict on
-  those pins is open until that build is signed off.
+- Slew into the partitions. The views stage gives every input pin of the
+  partition's views a 320 ps limit (`runs/views_slew.rst`), and the top's
+  timing then saw 5 pins at 368 to 380 ps at SS on the earlier build. A
+  scratch build with those views routed its ECO round with 0 violations
+  after the round left out the resizer's buffer removal, which crashed, and
+  its patch stage's repair mended the one partition pin beyond the limit
+  (`runs/views_slew_build.rst`). The sign-off's verdict on those pins comes
+  with the top of the mended RTL.
 
 Weaknesses that we found and list:
 
@@ -153,6 +164,12 @@ Weaknesses that we found and list:
   netlist was not kept; a TAP left unreset while the core leaves reset, as
   the old bench's stimulus did, leaves the drained status unknown and is the
   likely cause, not confirmed (`runs/reset_xcheck.rst`).
+- The top bench checks the TAP reset with `tck` stopped from Shift-DR, not
+  from power-up. Verilator applies an asynchronous clear only on an edge of
+  its reset net, and a reset net that powers up low gives none, so a
+  power-up with `tck` stopped failed falsely from random starts. The
+  power-up case is covered by the four-state check with `tck` stopped
+  (`make reset-xcheck`), which sees only unknown outputs.
 - The four-state reset check sees unknown outputs, not wrong ones. A netlist
   copy with the D pin of the partition's pin reset register tied to 1, so
   that the partition is never reset, passed all 7 outputs (`lane_busy` ended at 1
