@@ -1,7 +1,8 @@
 Passes of both levels
 =====================
 
-The partition was signed off in its third pass and has not changed since.
+The partition was signed off in its third pass. Its later builds, the one
+with the mended RTL included, gave the same figures at 4 lanes.
 The top took seven passes to its sign-off. The fifth to seventh passes
 started again from the fourth pass's routed top after its ECO round and
 changed only the patch and trim stages. A clean-checkout build then repeated
@@ -38,6 +39,10 @@ Partition
      - PASS, 28 passed on the fixed-date GDS
    * - clean checkout of commit 57f7304
      - ``make signoff THREADS=12``; databases equal to the third pass
+     - PASS, 29 passed
+   * - mended RTL ("Both levels built again with the mended RTL")
+     - credit window at 2 or 3 lanes; an empty build folder, figures equal
+       to the third pass at 4 lanes
      - PASS, 29 passed
 
 Top
