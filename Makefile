@@ -242,6 +242,7 @@ reset-xcheck-netlist:
 	@echo "reset check fails on the netlist copy that never resets and on the top without trst_n, as it must"
 	$(PYTHON) scripts/reset_xcheck.py push_lane --netlists --files build/push_lane/6_final.v --out $(XCHECK)
 	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v --out $(XCHECK)
+	$(PYTHON) scripts/reset_xcheck.py fgp_array --netlists --files build/fgp_array/6_final.v build/push_lane/6_final.v --tck-stopped --out $(XCHECK)
 
 # Clock gates and SRAM reads off while the array is idle, in the top bench on the RTL
 # with IDLE_ENABLES. Each sign-off mutant that only keeps a gate or reads on must fail it
