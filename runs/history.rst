@@ -105,6 +105,13 @@ Top
      - +11.1 ps
      - +2.2 ps
      - PASS, 30 passed (levels and record judged)
+   * - mended RTL
+     - the RTL mends and the views' pin slew limit, from an empty build
+       folder; ECO round without buffer removal; clock balance in the trim
+     - +21.3 ps
+     - +4.3 ps
+     - FAIL, 28 passed; slew of 15 pins (up to 327.0 ps at FF) and the
+       new layout's record
 
 Setup and hold are each pass's worst figures in the run table, and for the
 first pass those of its sign-off run, whose verdict was not recorded.

@@ -104,4 +104,59 @@ did not trace why.
 
 .. image:: fgp_array_final.png
 
-The top's sign-off and the own checks on this build follow.
+Sign-off and own checks
+-----------------------
+
+With the partition's run done, the top's sign-off ran by hand from commit
+ebcd4de beside the own checks, with the commands of ``make signoff``
+(``signoff run -j 11``, ``make -k -j 2 own-checks OWN_THREADS=2``), so
+that the partition's run was not repeated. It gave ``SIGNOFF FAIL
+fgp_array (not signed off): 28 passed; failed: electrical, record``
+(``runs/mends_fgp_array_signoff.txt``, 56 minutes)::
+
+   fail slew/func/SS: 1 pins over; worst wire6798/A 0.3201 ns (at most 0.32)
+   fail slew/func/FF: 14 pins over; worst _23988_/A 0.327 ns (at most 0.32), ...
+   fail excepted_endpoints: 1517, recorded as 1437 (within 0.02)
+   fail wire_length_um: 4.0406e+05, recorded as 4.5313e+05 (within 9.06e+03)
+
+Every other check passed, crossings with the ring judged
+(``runs/ring_crossings.rst``), bench, gatesim, coverage and mutants on the
+benches that test the mends, ``levels`` against the partition's run, and
+setup +21.3 ps and hold +4.3 ps in every mode. The ``record`` misses are
+the new layout's figures, which only a run with ``--record`` writes.
+
+The 14 pins at FF are loads of one net of 86 loads (``net5718``, driven by
+``place5718``, a BUFx10 of LVT). The flow reads them at 314.4 ps at SS and
+under 300 ps at FF; sign-off reads them under the limit at SS and at up to
+327.0 ps at FF. The cause of that difference was not traced. A trial on a
+copy of the build added a slew pass to the trim stage (drivers of nets over
+300 ps to a faster flavor of the same footprint, or SLVT loads to LVT where
+the driver is SLVT already): it swapped ``place5718`` to SLVT and
+``wire6798`` to LVT, and sign-off's ``electrical`` then read 0 pins over at
+SS and 12 at FF, worst 324.4 ps. It does not close the item, so the flow
+keeps its trim as it was. Both misses stand in ``signoff/pending``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - ``reset-xcheck``, ``reset-xcheck-netlist``
+     - pass; by hand also the top netlist with ``tck`` stopped and
+       ``trst_n`` held low, 5 of 5 outputs known
+   * - ``scan-shift``
+     - pass, all 36 chains on the final netlists
+   * - ``mbist-netlist``
+     - pass, 5,920 cycles, no fail flag; the planted stuck bit flagged
+   * - ``flat-timing``
+     - pass: setup +11.3 ps (capture, SS), hold +4.3 ps (func, FF)
+       (``runs/flat_timing_mends.txt``)
+   * - ``port-skew``
+     - fail: 38 registers at SS (worst +132.1 ps) and 37 at FF (worst
+       +109.6 ps) beyond 62.5 ps (``runs/port_skew_mends_SS.txt``,
+       ``runs/port_skew_mends_FF.txt``)
+   * - ``utilization-check``, ``slvt-check``
+     - pass: partition 53.0%, top 84.7%; SLVT 8.1%, 5.2% and 7.9% of cells
+   * - ``idle-power-check``
+     - pass: partition 2.6%, array 4.0% of push; the top's own cells 30.3%,
+       reported and not judged

@@ -47,5 +47,17 @@ func, capture and mbist there are 61:
      - qualified
 
 The floorplan database holds the scan flops but not the stitched chains, and
-shift is not searched. The verdict on the final netlist comes with the top's
-sign-off run on this build, which has not run yet.
+shift is not searched.
+
+Final netlist
+-------------
+
+The top's sign-off run on the final database of the same build (commit
+ebcd4de, ``runs/mends_fgp_array_signoff.txt``) gave::
+
+   PASS  crossings    13 of 13 items passed, 760 s
+
+with the same 61 crossings between ``clk`` and ``ring_clk`` in each of func,
+capture and mbist, 3 of them through the synchronizer entries and 58 through
+the held-data entries, out of 157 crossings in func and mbist and 264 in
+capture.

@@ -42,3 +42,4 @@ fgp_array_views,fgp_array,route,845.856 x 220.590,33626,4617,,,-49.0,-83.1,-43.5
 fgp_array_views,fgp_array,eco,845.856 x 220.590,,,,,-29.1,-29.1,3.6,0,0,ECO round without buffer removal on the scratch build (583 new or resized cells; 0 DRC); 3 slew misses left for the patch stage (one at the partition pin u_lane_0/scan_in[0]); the build from an empty folder reached the same route database byte for byte
 push_lane_mends,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,0,0,mended RTL (credit window at 2 or 3 lanes) from an empty build folder with the flow of 604862c; figures of the earlier build; SIGNOFF PASS (29 passed; record 18 of 18)
 fgp_array_mends,fgp_array,route,845.856 x 220.590,34020,,,,-52.1,-176.6,-10.7,0,0,mended RTL (intake at mask 0; MBIST start against an enable change; asynchronous TAP reset) on the mended partition; CTS SS setup -37.6 ps; detailed route 0 violations in 64 minutes
+fgp_array_mends,fgp_array,final,845.856 x 220.590,34648,4747,84.7,5.2,21.3,0,4.3,0,0,SIGNOFF FAIL (28 passed; electrical: 14 loads of net5718 at up to 327.0 ps at FF and wire6798/A at 320.1 ps at SS; record: new layout figures); setup and hold met in every mode; flat timing met; port skew 38 at SS and 37 at FF

@@ -22,30 +22,28 @@ The RTL last changed at commits 5b813ee and b2c97de: the intake stays
 closed at mask 0, an MBIST start and a configuration change that sets the
 enable take effect in one order, the TAP resets asynchronously, and the
 partition's credit window at 2 or 3 lanes keeps the 2-lane latency within
-384 cycles. Both levels are being laid out again from that RTL, from an
-empty build folder, with the flow of commit 604862c
-(`runs/mends_build.rst`). On that build the partition passes the sign-off
-command, `SIGNOFF PASS push_lane: 29 passed`
-(`runs/mends_push_lane_signoff.txt`), with the figures of the earlier
-build. The top has been routed with 0 violations, and its ECO, patch, trim
-and final stages and its sign-off are still to run.
+384 cycles. Both levels were laid out again from that RTL, from an empty
+build folder, with the flow of commit 604862c (`runs/mends_build.rst`). On
+that build the partition passes the sign-off command, `SIGNOFF PASS
+push_lane: 29 passed` (`runs/mends_push_lane_signoff.txt`), with the
+figures of the earlier build. The top gives `SIGNOFF FAIL fgp_array: 28
+passed; failed: electrical, record` (`runs/mends_fgp_array_signoff.txt`):
+14 loads of one net read up to 327.0 ps of slew at FF against 320 ps, and
+the new layout's figures are not yet recorded.
 
-The design is **not signed off**. The top of the mended RTL has no sign-off
-yet, and one of the project's own checks fails after three attempts on the
-earlier build: the port-register skew across the levels, with 24 registers
-at SS and 34 at FF beyond 62.5 ps of their partition group's mean
-(`runs/port_skew_attempts.rst`). `signoff/pending` lists it with its
-figure.
+The design is **not signed off**. Besides the top's slew, one of the
+project's own checks fails after three attempts: the port-register skew
+across the levels, with 38 registers at SS and 37 at FF beyond 62.5 ps of
+their partition group's mean on this build (`runs/port_skew_attempts.rst`).
+`signoff/pending` lists each miss with its figure.
 
 ## Targets and results
 
-Partition figures come from its sign-off run on the build of the mended RTL
-(`runs/mends_push_lane_signoff.txt`). Top figures and the own checks come
-from the earlier build, whose top is from the RTL before the mends and the
-flow of commit 9439687 (`runs/balance_fgp_array_signoff.txt`,
-`runs/fgp_array_balance.rst`); they stand until the top of the mended RTL is
-signed off. Bench, coverage and mutant figures are those of the current RTL
-and benches.
+Every figure comes from the build of the mended RTL with the flow of commit
+604862c (`runs/mends_build.rst`): the sign-off runs of both levels from
+commit ebcd4de (`runs/mends_push_lane_signoff.txt`,
+`runs/mends_fgp_array_signoff.txt`) and the own checks beside the top's
+run. The static IR figure is the earlier build's until noted otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -55,43 +53,46 @@ and benches.
 | Bench runs | all pass | 12 of 12 at both levels on RTL, 24 netlist runs at each level | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.3% (partition), 99.1% and 97.9% (top) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | partition 30 and 20, top 27 and 18 | sign-off `mutants` |
-| Size at `MAC_LANES` = 4 | plan estimate of about 254,000 cells (8 x 30,000 + 14,000) and 64 macros | 393,304 cells after synthesis (8 x 46,114 + 24,392, `synth_cells`), 365,208 without buffers and ties (`all_levels_cells`), 431,819 placed; 64 macros | sign-off `size` and `levels`, `make slvt-check` |
+| Size at `MAC_LANES` = 4 | plan estimate of about 254,000 cells (8 x 30,000 + 14,000) and 64 macros | 393,427 cells after synthesis (8 x 46,114 + 24,515, `synth_cells`), 431,976 placed; 64 macros | sign-off `size`, `make slvt-check` |
 | Partition outline (goal `die_area_um2`) | at most 18,896 um2 | 18,895.68 um2 (194.4 x 97.2 um), goal judged and met | sign-off `goals`, `runs/mends_push_lane_signoff.txt` |
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/mends_push_lane_signoff.txt` |
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% | `make utilization-check` |
 | Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the final netlists, with `scan_en` changed and `scan_out` sampled only on 10 ns shift-cycle boundaries | placement stage, `make scan-shift`, `runs/scan_protocol.rst` |
-| Top sign-off | SIGNOFF PASS | earlier build: SIGNOFF PASS, 29 checks, `levels` judged; mended RTL: open | `runs/balance_fgp_array_signoff.txt` |
-| Top setup, every mode | met | +19.3 ps (flow final +21.6 ps at SS; seventh pass +11.1 ps) | sign-off `slack` |
-| Top hold, every mode | met | +1.5 ps (flow final +3.3 ps at FF; seventh pass +2.2 ps) | sign-off `slack` |
-| Top slew | 320 ps | met on every pin in every mode and corner | sign-off `electrical` |
-| Top clock-pin slew at TT | 60 ps | 32.2 ps | sign-off `clocks` |
-| Top DRC, LVS, routing, grid, crossings, levels | clean | pass on the earlier build, with `clk` and `ring_clk` then declared related; crossings with the ring judged pass on the mended top's floorplan database (`runs/ring_crossings.rst`) | sign-off |
-| SLVT share | at most 35% of cells | 8.1% (partition), 4.8% (top), 7.9% (array) | `make slvt-check` |
-| Idle standard-cell power | at most 15% of push | 2.6% (partition), 3.9% (array); the top's own cells alone 27.7%, reported and not judged | `make idle-power-check` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: `electrical` (slew, below) and `record` (the new layout's figures, written only by a run with `--record`); both in `signoff/pending` | `runs/mends_fgp_array_signoff.txt` |
+| Top setup, every mode | met | +21.3 ps (flow final +21.9 ps at SS) | sign-off `slack` |
+| Top hold, every mode | met | +4.3 ps (flow final +3.0 ps at FF) | sign-off `slack` |
+| Top slew | 320 ps | **missed**: 14 loads of one net at up to 327.0 ps at FF, one pin at 320.1 ps at SS | sign-off `electrical` |
+| Top clock-pin slew at TT | 60 ps | 45.0 ps | sign-off `clocks` |
+| Top DRC, LVS, routing, grid, crossings, levels | clean | pass; crossings judge the ring link (`runs/ring_crossings.rst`) | sign-off |
+| SLVT share | at most 35% of cells | 8.1% (partition), 5.2% (top), 7.9% (array) | `make slvt-check` |
+| Idle standard-cell power | at most 15% of push | 2.6% (partition), 4.0% (array); the top's own cells alone 30.3%, reported and not judged | `make idle-power-check` |
 | Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged; on the RTL in Icarus 5,920 cycles with no failed assertion | `make mbist-netlist`, `runs/mbist_bench_rtl.rst` |
 | Idle clock gates and SRAM reads | off when idle | all 12 bench runs pass with the check; sign-off mutants 14, 103 and 107 each fail it | `make idle-enables`, `runs/idle_enables.rst` |
-| Flat timing across the levels | met | met in every mode: setup +7.1 ps (capture, SS), hold +1.5 ps (func, FF) | `make flat-timing`, `runs/flat_timing.txt` |
-| Port-register skew across the levels | each partition's port registers and the top's registers at the other end within 5% of the period or 30 ps of their common mean (62.5 ps for `clk`), at SS and FF | 24 of 8,778 registers beyond at SS, worst +104.1 ps; 34 of 8,776 at FF, worst +86.0 ps (seventh pass: 27 and 137); pairs beyond 30 ps, the earlier rule: 8,765 of 13,317 at SS | `make port-skew` (open), `runs/port_skew_SS.txt`, `runs/port_skew_FF.txt` |
-| Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels, and on the final netlists (partition 7 of 7 outputs, top 5 of 5) | `make reset-xcheck`, `make reset-xcheck-netlist`, `runs/reset_xcheck.rst` |
+| Flat timing across the levels | met | met in every mode: setup +11.3 ps (capture, SS), hold +4.3 ps (func, FF) | `make flat-timing`, `runs/flat_timing_mends.txt` |
+| Port-register skew across the levels | each partition's port registers and the top's registers at the other end within 5% of the period or 30 ps of their common mean (62.5 ps for `clk`), at SS and FF | **missed**: 38 of 8,772 registers beyond at SS, worst +132.1 ps; 37 of 8,782 at FF, worst +109.6 ps (earlier build: 24 and 34) | `make port-skew` (open), `runs/port_skew_mends_SS.txt`, `runs/port_skew_mends_FF.txt` |
+| Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels, with `tck` stopped at the top, and on the final netlists (partition 7 of 7 outputs, top 5 of 5, and 5 of 5 with `tck` stopped) | `make reset-xcheck`, `make reset-xcheck-netlist`, `runs/reset_xcheck.rst` |
 
 ## Closed and open
 
-Closed: both levels from RTL to GDS and views, signed off in every mode on
-the earlier build, with setup, hold, slew and clock-pin slew met at the top
-and flat timing met across the levels. The four RTL mends, each with a test
-that fails on the RTL before it (`make test`), and the partition of the
-mended RTL, signed off. How each pass got there is in `runs/history.rst`.
+Closed: both levels from RTL to GDS and views with the mended RTL, each
+mend with a test that fails on the RTL before it (`make test`). The
+partition is signed off. At the top setup, hold, clock-pin slew, DRC, LVS,
+crossings and flat timing are met in every mode, and no partition input pin
+is over the views' 320 ps slew limit (`runs/views_slew.rst`). How each pass
+got there is in `runs/history.rst`.
 
 Open:
 
-- The top of the mended RTL: its ECO, patch, trim and final stages, its
-  sign-off with the ring crossings judged on the final netlist, and the own
-  checks on that build (`runs/mends_build.rst`). The earlier build's
-  netlists hold the RTL before the mends, so its sign-off does not stand
-  for the current RTL.
-
+- Slew at the top of the mended RTL: 14 loads of `net5718` (86 loads on
+  one BUFx10) at up to 327.0 ps at FF and one pin at 320.1 ps at SS in
+  sign-off, where the flow reads the net at 314.4 ps at SS and under 300 ps
+  at FF; the difference is not traced. A trial slew pass in the trim stage
+  on a copy met SS and left 12 pins at up to 324.4 ps at FF, so it was not
+  kept (`runs/mends_build.rst`).
+- The top's `record` item: the new layout's figures are written by the next
+  sign-off run with `--record`, which the release build makes.
 - Port-register skew across the levels, after three attempts
   (`runs/port_skew_attempts.rst`). Every register beyond the rule is a
   single top register of the lane spines and captures next to a partition
@@ -101,23 +102,15 @@ Open:
   Balancing the tree stage against the port registers did not reach them,
   threshold-voltage swaps in the trim stage took FF from 137 to 34 and SS
   from 27 to 24, and delay buffers before the last routing cost hold
-  (-30.5 ps on a scan path) and were dropped. The next step is in the top's
-  tree stage.
-- Slew into the partitions. The views stage gives every input pin of the
-  partition's views a 320 ps limit (`runs/views_slew.rst`), and the top's
-  timing then saw 5 pins at 368 to 380 ps at SS on the earlier build. A
-  scratch build with those views routed its ECO round with 0 violations
-  after the round left out the resizer's buffer removal, which crashed, and
-  its patch stage's repair mended the one partition pin beyond the limit
-  (`runs/views_slew_build.rst`). The sign-off's verdict on those pins comes
-  with the top of the mended RTL.
+  (-30.5 ps on a scan path) and were dropped. On the build of the mended
+  RTL 38 registers at SS and 37 at FF lie beyond (worst +132.1 ps at SS).
+  The next step is in the top's tree stage.
 
 Weaknesses that we found and list:
 
-- The clock balance's leaf swaps cost hold: the top's sign-off hold fell
-  from +2.2 to +1.5 ps and flat hold from +2.2 to +1.5 ps at FF, while the
-  flow's own timing read +3.3 ps before and after, the floor that the
-  balance held. Setup rose from +11.1 to +19.3 ps.
+- The clock balance's swaps can cost hold: on the build of the mended RTL
+  the trim read FF hold +3.6 ps before its 15 swaps and +3.0 ps after
+  them; sign-off reads +4.3 ps.
 - The flow's SDC times func with `scan_en` and `test_mode` free and a
   multicycle of 8 from them and to `scan_out`. It rests on the test protocol
   (these pins change only at 10 ns shift-cycle boundaries). The benches now
@@ -143,10 +136,9 @@ Weaknesses that we found and list:
   enables of the collectors' clock gates as port registers. The rule is now
   the sign-off bound about each partition's common mean, without clock-gate
   enables, and the check still reports the pairs beyond 30 ps.
-- Surviving mutants with no test: at the partition, one that is equivalent
-  (bit 0 of a `>= 2` compare on three bits); at the top, one unreachable
-  leading-zero bit (the sums stay below 2^39) and one equivalent MAC buffer
-  enable. Three more at the top only keep a clock gate or SRAM reads on
+- Surviving mutants with no test, all at the top: one unreachable
+  leading-zero bit (10; the sums stay below 2^39) and one equivalent MAC
+  buffer enable (13). Three more at the top only keep a clock gate or SRAM reads on
   (14, 103, 107). The bench's idle check catches each of them
   (`make idle-enables`, `runs/idle_enables.rst`), but it reads inside the
   design, which the sign-off's bench may not, so it is built only with
@@ -218,9 +210,9 @@ patch, trim, final and views, and each runs again only when the hash of its
 inputs changes.
 
 Runs repeat exactly at a fixed thread count (`THREADS`, 4 unless given). The
-recorded top was built on 12 threads up to its ECO round and on 14 for the
-later stages, the partition on 8. `make signoff THREADS=12` on a clean
-checkout gave the same databases at both levels.
+current build used 12 threads at both levels. An earlier `make signoff
+THREADS=12` on a clean checkout gave the same databases as its recorded
+passes, built on other thread counts.
 
 ## Handoff
 
