@@ -127,8 +127,10 @@ the new layout's figures, which only a run with ``--record`` writes.
 
 The 14 pins at FF are loads of one net of 86 loads (``net5718``, driven by
 ``place5718``, a BUFx10 of LVT). The flow reads them at 314.4 ps at SS and
-under 300 ps at FF; sign-off reads them under the limit at SS and at up to
-327.0 ps at FF. The cause of that difference was not traced. A trial on a
+285.7 ps at FF; sign-off reads them under the limit at SS and at up to
+327.0 ps at FF. Sign-off extracts the same SPEF as the flow (the net's
+total capacitance is equal in both) and reads the same cell libraries. The
+cause of the difference at FF was not traced. A trial on a
 copy of the build added a slew pass to the trim stage (drivers of nets over
 300 ps to a faster flavor of the same footprint, or SLVT loads to LVT where
 the driver is SLVT already): it swapped ``place5718`` to SLVT and

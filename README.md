@@ -87,8 +87,8 @@ Open:
 
 - Slew at the top of the mended RTL: 14 loads of `net5718` (86 loads on
   one BUFx10) at up to 327.0 ps at FF and one pin at 320.1 ps at SS in
-  sign-off, where the flow reads the net at 314.4 ps at SS and under 300 ps
-  at FF; the difference is not traced. A trial slew pass in the trim stage
+  sign-off, where the flow reads those loads at 314.4 ps at SS and 285.7 ps
+  at FF from the same SPEF and libraries; the difference is not traced. A trial slew pass in the trim stage
   on a copy met SS and left 12 pins at up to 324.4 ps at FF, so it was not
   kept (`runs/mends_build.rst`).
 - The top's `record` item: the new layout's figures are written by the next
