@@ -162,3 +162,6 @@ keeps its trim as it was. Both misses stand in ``signoff/pending``.
    * - ``idle-power-check``
      - pass: partition 2.6%, array 4.0% of push; the top's own cells 30.3%,
        reported and not judged
+   * - ``ir-check``
+     - pass: 1.443% on VDD and 1.420% on VSS at 1.25 times the load, both
+       levels

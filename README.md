@@ -43,7 +43,7 @@ Every figure comes from the build of the mended RTL with the flow of commit
 604862c (`runs/mends_build.rst`): the sign-off runs of both levels from
 commit ebcd4de (`runs/mends_push_lane_signoff.txt`,
 `runs/mends_fgp_array_signoff.txt`) and the own checks beside the top's
-run. The static IR figure is the earlier build's until noted otherwise.
+run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,7 +67,7 @@ run. The static IR figure is the earlier build's until noted otherwise.
 | Top DRC, LVS, routing, grid, crossings, levels | clean | pass; crossings judge the ring link (`runs/ring_crossings.rst`) | sign-off |
 | SLVT share | at most 35% of cells | 8.1% (partition), 5.2% (top), 7.9% (array) | `make slvt-check` |
 | Idle standard-cell power | at most 15% of push | 2.6% (partition), 4.0% (array); the top's own cells alone 30.3%, reported and not judged | `make idle-power-check` |
-| Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
+| Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.42% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged; on the RTL in Icarus 5,920 cycles with no failed assertion | `make mbist-netlist`, `runs/mbist_bench_rtl.rst` |
 | Idle clock gates and SRAM reads | off when idle | all 12 bench runs pass with the check; sign-off mutants 14, 103 and 107 each fail it | `make idle-enables`, `runs/idle_enables.rst` |
 | Flat timing across the levels | met | met in every mode: setup +11.3 ps (capture, SS), hold +4.3 ps (func, FF) | `make flat-timing`, `runs/flat_timing_mends.txt` |
