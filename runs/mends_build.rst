@@ -129,8 +129,14 @@ The 14 pins at FF are loads of one net of 86 loads (``net5718``, driven by
 ``place5718``, a BUFx10 of LVT). The flow reads them at 314.4 ps at SS and
 285.7 ps at FF; sign-off reads them under the limit at SS and at up to
 327.0 ps at FF. Sign-off extracts the same SPEF as the flow (the net's
-total capacitance is equal in both) and reads the same cell libraries. The
-cause of the difference at FF was not traced. A trial on a
+total capacitance is equal in both) and reads the same cell libraries. An
+OpenROAD session with the FF libraries alone, sign-off's database, SPEF and
+SDC reads 326.96 ps at ``_23988_/A``, as sign-off does, while the flow's
+sessions, which load SS and FF together and read the SPEF once without
+``-corner``, time FF without the extracted wires. The ECO, patch, trim and
+final stages all read it so, so the flow has judged slew and hold at FF on
+that basis. Reading the SPEF for each corner changes those stages at both
+levels. A trial on a
 copy of the build added a slew pass to the trim stage (drivers of nets over
 300 ps to a faster flavor of the same footprint, or SLVT loads to LVT where
 the driver is SLVT already): it swapped ``place5718`` to SLVT and

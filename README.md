@@ -87,8 +87,12 @@ Open:
 
 - Slew at the top of the mended RTL: 14 loads of `net5718` (86 loads on
   one BUFx10) at up to 327.0 ps at FF and one pin at 320.1 ps at SS in
-  sign-off, where the flow reads those loads at 314.4 ps at SS and 285.7 ps
-  at FF from the same SPEF and libraries; the difference is not traced. A trial slew pass in the trim stage
+  sign-off. The flow reads those loads at 285.7 ps at FF because its ECO,
+  patch, trim and final sessions load SS and FF but read the SPEF once,
+  without `-corner`, so FF is timed without the extracted wires; with FF
+  alone loaded they read 327.0 ps, as in sign-off. The flow must read the
+  SPEF for each corner, which changes its ECO and later stages at both
+  levels. A trial slew pass in the trim stage
   on a copy met SS and left 12 pins at up to 324.4 ps at FF, so it was not
   kept (`runs/mends_build.rst`).
 - The top's `record` item: the new layout's figures are written by the next
