@@ -133,7 +133,10 @@ total capacitance is equal in both) and reads the same cell libraries. An
 OpenROAD session with the FF libraries alone, sign-off's database, SPEF and
 SDC reads 326.96 ps at ``_23988_/A``, as sign-off does, while the flow's
 sessions, which load SS and FF together and read the SPEF once without
-``-corner``, time FF without the extracted wires. The ECO, patch, trim and
+``-corner``, time FF without the extracted wires. The same flow session with
+``read_spef -corner ss`` and ``read_spef -corner ff`` reads 314.41 ps at SS
+and 326.96 ps at FF at that pin, and 320.06 and 318.96 ps at
+``wire6798/A``, equal to sign-off. The ECO, patch, trim and
 final stages all read it so, so the flow has judged slew and hold at FF on
 that basis. Reading the SPEF for each corner changes those stages at both
 levels. A trial on a
