@@ -89,12 +89,12 @@ Open:
   one BUFx10) at up to 327.0 ps at FF and one pin at 320.1 ps at SS in
   sign-off. The flow reads those loads at 285.7 ps at FF because its ECO,
   patch, trim and final sessions load SS and FF but read the SPEF once,
-  without `-corner`, so FF is timed without the extracted wires; with FF
-  alone loaded they read 327.0 ps, as in sign-off. The flow must read the
-  SPEF for each corner, which changes its ECO and later stages at both
-  levels. A trial slew pass in the trim stage
-  on a copy met SS and left 12 pins at up to 324.4 ps at FF, so it was not
-  kept (`runs/mends_build.rst`).
+  without `-corner`, so FF is timed without the extracted wires. With the
+  SPEF read for each corner the same session reads 327.0 ps, as sign-off
+  does. The flow must read it so, which changes its ECO and later stages
+  at both levels. A trial slew pass in the trim stage on a copy met SS and
+  left 12 pins at up to 324.4 ps at FF, so it was not kept
+  (`runs/mends_build.rst`).
 - The top's `record` item: the new layout's figures are written by the next
   sign-off run with `--record`, which the release build makes.
 - Port-register skew across the levels, after three attempts
