@@ -20,11 +20,17 @@ if {!$eco_round} {
 # leaves in the session, so the extracted wires go through a SPEF file.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_route.spef
-read_spef $build/5_route.spef
+# Read once, the SPEF annotates only the first corner and the others are
+# timed without the wires, so each corner reads it.
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_route.spef
+}
 set ::clock_tree_built 1
 read_constraints
 check_constrained
-read_spef $build/5_route.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_route.spef
+}
 set_layer_parasitics
 set_dont_use $dont_use_cells
 flow_verdict "eco inputs"

@@ -22,11 +22,17 @@ write_verilog -remove_cells [lsort -unique $physical_only] $build/6_final.v
 # the wires are extracted, and the SPEF again after its loads.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/6_final.spef
-read_spef $build/6_final.spef
+# Read once, the SPEF annotates only the first corner and the others are
+# timed without the wires, so each corner reads it.
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_final.spef
+}
 set ::clock_tree_built 1
 read_constraints
 check_constrained
-read_spef $build/6_final.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/6_final.spef
+}
 
 # REPORTS
 source flow/lib/reports.tcl

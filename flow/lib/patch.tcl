@@ -39,11 +39,17 @@ if {!$patch_round} {
 # arrival, so the SPEF is read before the SDC and again after its loads.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_4_patch_before.spef
-read_spef $build/5_4_patch_before.spef
+# Read once, the SPEF annotates only the first corner and the others are
+# timed without the wires, so each corner reads it.
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $build/5_4_patch_before.spef
+}
 set ::clock_tree_built 1
 read_constraints
 check_constrained
-read_spef $build/5_4_patch_before.spef
+foreach corner {ss tt ff} {
+  read_spef -corner $corner $build/5_4_patch_before.spef
+}
 set_layer_parasitics
 set_dont_use $dont_use_cells
 flow_verdict "patch inputs"

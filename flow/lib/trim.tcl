@@ -94,11 +94,17 @@ if {$step eq "apply"} {
 # arrival, so the SPEF is read before the SDC and again after its loads.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build/5_5_trim_before.spef
-read_spef $build/5_5_trim_before.spef
+# Read once, the SPEF annotates only the first corner and the others are
+# timed without the wires, so each corner reads it.
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_5_trim_before.spef
+}
 set ::clock_tree_built 1
 read_constraints
 check_constrained
-read_spef $build/5_5_trim_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/5_5_trim_before.spef
+}
 flow_verdict "trim inputs"
 
 # Worst slack over the worst path of each group, in ps. After the swaps the
