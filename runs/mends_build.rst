@@ -138,8 +138,9 @@ sessions, which load SS and FF together and read the SPEF once without
 and 326.96 ps at FF at that pin, and 320.06 and 318.96 ps at
 ``wire6798/A``, equal to sign-off. The ECO, patch, trim and
 final stages all read it so, so the flow has judged slew and hold at FF on
-that basis. Reading the SPEF for each corner changes those stages at both
-levels. A trial on a
+that basis. From commit 7d1668a each corner reads the SPEF; the final stage
+run alone with it on a copy of this build reads FF hold +4.3 ps, as
+sign-off does. The ECO and later stages have not run with it. A trial on a
 copy of the build added a slew pass to the trim stage (drivers of nets over
 300 ps to a faster flavor of the same footprint, or SLVT loads to LVT where
 the driver is SLVT already): it swapped ``place5718`` to SLVT and

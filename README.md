@@ -91,7 +91,7 @@ Open:
   patch, trim and final sessions load SS and FF but read the SPEF once,
   without `-corner`, so FF is timed without the extracted wires. With the
   SPEF read for each corner the same session reads 327.0 ps, as sign-off
-  does. The flow reads it so from the commit after this build, and the
+  does. The flow reads it so from commit 7d1668a, and the
   final stage alone then reads sign-off's FF hold (+4.3 ps); the ECO and
   later stages have not yet run with it. A trial slew pass in the trim stage on a copy met SS and
   left 12 pins at up to 324.4 ps at FF, so it was not kept
