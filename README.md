@@ -167,6 +167,10 @@ Weaknesses that we found and list:
   power-up with `tck` stopped failed falsely from random starts. The
   power-up case is covered by the four-state check with `tck` stopped
   (`make reset-xcheck`), which sees only unknown outputs.
+- The test of a TAP reset by TMS alone (`test=config`) fails on the RTL
+  before the mend only from an all-ones or random start, as sign-off's
+  gatesim gives the netlists. The bench runs of `make test` start from
+  zeros, where it passed before the mend too.
 - The four-state reset check sees unknown outputs, not wrong ones. A netlist
   copy with the D pin of the partition's pin reset register tied to 1, so
   that the partition is never reset, passed all 7 outputs (`lane_busy` ended at 1
