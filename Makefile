@@ -451,10 +451,12 @@ handoff:
 # partition first, and the project's own checks on the final netlists and
 # databases. The own checks run beside the top's sign-off run, OWN_JOBS at a
 # time on OWN_THREADS threads each, since none of them reads what that run
-# writes. SIGNOFF_FLAGS passes options to both sign-off runs, such as
-# --release --record for a release. Each step runs even when one before it
-# fails, and the target fails if any did. Each step's wall time goes to
-# build/signoff/times.log, each sign-off run's output to build/signoff/NAME.log.
+# writes. SIGNOFF_FLAGS passes options to both sign-off runs: --record
+# writes the figures to runs/signoff.csv, and --release, in a run of its
+# own, applies the release bars, which compare with that record. Each step
+# runs even when one before it fails, and the target fails if any did. Each
+# step's wall time goes to build/signoff/times.log, each sign-off run's
+# output to build/signoff/NAME.log.
 .PHONY: signoff own-checks
 
 OWN_CHECKS = reset-xcheck reset-xcheck-netlist scan-shift mbist-netlist flat-timing port-skew utilization-check slvt-check idle-power-check ir-check

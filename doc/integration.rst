@@ -7,11 +7,13 @@ takes a core clock of 800 MHz, a ring clock and a TAP clock, and a 0.7 V
 supply on its M9 straps. These notes give what a chip that places 16 arrays
 must provide and what it can rely on.
 
-Figures come from the seventh pass of the top and the third pass of the
-partition, the databases that the two recorded sign-off runs judged (top:
-``SIGNOFF PASS fgp_array: 29 passed``). The clean-checkout build in the run
-record "make signoff from a clean checkout" gave the same databases and
-figures. Ports, formats and registers are in the PULI-FGP interface, and the
+Figures come from the build of the run record "Both levels built again with
+the mended RTL", section "From the ECO round with the SPEF read for each
+corner": the databases that its two sign-off runs judged (partition:
+``SIGNOFF PASS push_lane: 29 passed`` with the release bars; top:
+``SIGNOFF PASS fgp_array: 30 passed`` with the release bars) and the own
+checks beside them.
+Ports, formats and registers are in the PULI-FGP interface, and the
 rules behind them in the PULI-FGP specification.
 
 Outline and pins
@@ -121,18 +123,18 @@ and 1.8% to the top.
    * - own ``make ir-check``, 1.25 times the push load, from bumps
      - 0.694%
      - 0.750%
-     - 1.444% (VSS 1.372%)
+     - 1.444% (VSS 1.373%)
    * - same, at the unscaled load
      - 0.595% (share 0.6%)
      - 0.641% (share 1.8%)
      - 1.236%
    * - sign-off ``ir``, push load, ideal supply at each level's pins
-     - 0.342% (limit 0.6%)
-     - 1.615% (limit 1.8%)
+     - 0.346% (limit 0.6%)
+     - 1.626% (limit 1.8%)
      -
 
-On VSS the own check reads 1.372% for both levels, and sign-off 0.277% in
-the partition and 1.553% at the top. The own check feeds the top from bumps: square pads of 20 um on a 48 um
+On VSS the own check reads 1.373% for both levels, and sign-off 0.280% in
+the partition and 1.563% at the top. The own check feeds the top from bumps: square pads of 20 um on a 48 um
 grid centred on the die, VDD and VSS alternating along rows and columns,
 90 pads in 5 rows of 18, each feeding every M9 strap of its net under it.
 It takes the pads as ideal sources. Sign-off instead takes every M9 pin
@@ -188,27 +190,27 @@ with the chip's registers at the other end of each port path.
      - FF
      - Spread about the mean at SS
    * - ``clk``
-     - 804.2
-     - 622.2
-     - 519.0
-     - 27.9 (680 port registers)
+     - 792.9
+     - 610.1
+     - 507.1
+     - 47.0 (680 port registers)
    * - ``ring_clk``
-     - 99.1
-     - 72.3
-     - 57.6
-     - 3.1 (109 port registers)
+     - 108.6
+     - 80.8
+     - 65.6
+     - 8.2 (109 port registers)
    * - ``tck``
-     - 523.8
-     - 392.4
-     - 318.9
-     - 139.9 (26 port registers)
+     - 528.9
+     - 394.8
+     - 320.4
+     - 91.3 (26 port registers)
 
-These are the figures ``clock_arrival_CLOCK_func_CORNER_ns`` of the seventh
-pass's top sign-off run, whose ``clock_latency_ns`` is 0.804 ns, and the
+These are the figures ``clock_arrival_CLOCK_func_CORNER_ns`` of the top's
+sign-off run, whose ``clock_latency_ns`` is 0.793 ns, and the
 spreads are its ``clocks`` items ``port_skew/func/SS``. The bound on the
 spread is 5% of the period or 30 ps, whichever is larger: 62.5 ps for
 ``clk``, 500 ps for ``ring_clk`` and 2 ns for ``tck``. The worst clock-pin
-slew at TT is 32.2 ps against 60 ps.
+slew at TT is 45.0 ps against 60 ps.
 
 Resets
 ------
@@ -355,22 +357,22 @@ Power
      - Figure
      - Source
    * - push
-     - 275.46 mW: 8 x 33.52 mW partitions (23.01 mW of it each in the
+     - 277.25 mW: 8 x 33.74 mW partitions (23.16 mW of it each in the
        SRAMs) and 7.30 mW of the top's own cells
-     - sign-off ``power`` on the bench run ``test=workload``, seventh pass
+     - sign-off ``power`` on the bench run ``test=workload``
    * - push, own model
-     - 201.2 mW of standard cells, 345.2 mW with the SRAMs
-     - ``make idle-power-check``, seventh pass
+     - 200.8 mW of standard cells, 344.8 mW with the SRAMs
+     - ``make idle-power-check``
    * - shift at 100 MHz
-     - 43.4 mW of standard cells (8 x 4.92 mW and 4.01 mW at the top); the
+     - 43.2 mW of standard cells (8 x 4.92 mW and 3.87 mW at the top); the
        SRAMs are idle and not counted
-     - shift case of ``make ir-check``, seventh pass
+     - shift case of ``make ir-check``
    * - idle
-     - 7.81 mW of standard cells, 3.9% of push (limit 15%); the partition
-       2.6%, the top's own cells 27.7%, reported and not judged
-     - ``make idle-power-check``, seventh pass
+     - 7.96 mW of standard cells, 4.0% of push (limit 15%); the partition
+       2.6%, the top's own cells 30.2%, reported and not judged
+     - ``make idle-power-check``
 
-Sixteen arrays draw 4.41 W in push on the sign-off figure. The two push
+Sixteen arrays draw 4.44 W in push on the sign-off figure. The two push
 figures differ because sign-off takes its activity from the bench run
 without cell delays, where the own checks annotate registers and ports from
 the workload run and propagate the rest. The SRAM power is only what the
@@ -386,21 +388,17 @@ Open items
    * - Item
      - Figure
    * - port-register skew across the levels
-     - open after three attempts. On the build with the clock balance,
-       ``make port-skew`` finds 24 of 8,778 registers at SS and 34 of 8,776
-       at FF beyond 62.5 ps of their partition group's common mean, worst
-       +104.1 ps (``free_capture[7]`` beside ``u_lane_7``). Each is a single
+     - open after three attempts. ``make port-skew`` finds 17 of 8,772
+       registers at SS and 15 of 8,776 at FF beyond 62.5 ps of their
+       partition group's common mean, worst +145.0 ps at SS
+       (``free_capture[7]`` beside ``u_lane_7``). Each is a single
        top register of the lane spines and captures next to a partition.
        The partitions' own registers lie within the bound (PULI-FGP
        specification, section Clock arrival across the levels).
-   * - slew into the partitions' input pins
-     - the partition's views now limit every input pin to 320 ps, so the
-       top's repair and sign-off see these pins. The top rebuilt with them
-       has not reached sign-off yet. Before the limit, 5 pins read 367.8 to
-       379.6 ps at SS, worst ``u_lane_7/tile_write_data[48]``.
    * - ``wrck`` slew
-     - the partitions' ``wrck`` pins read 55 to 98 ps at SS on the ``tck``
-       tree, which sign-off's clock-pin slew does not judge.
+     - the partitions' ``wrck`` pins read 63.1 to 124.1 ps at SS on the
+       ``tck`` tree (124.1 ps at ``u_lane_3`` and ``u_lane_7``), which
+       sign-off's clock-pin slew does not judge.
    * - wrapper boundary paths
      - timed and repaired by the flow alone; sign-off holds every wrapper
        in WS_BYPASS.
@@ -408,8 +406,8 @@ Open items
      - the kit has no GDS for ``fakeram7_256x32``, so the array's GDS holds
        the SRAMs as their LEF outlines.
    * - DRC, LVS and antenna
-     - the deck ran on 391 of the die's 1,955 windows; 270,491 markers in
-       18 rules that stock blocks break too are not judged. ASAP7 has no LVS
+     - the deck ran on 391 of the die's 1,955 windows; 271,720 markers in
+       19 rules that stock blocks break too are not judged. ASAP7 has no LVS
        deck, so the metal and vias were traced to the cells' pins and no
        device was extracted. The kit has no antenna rules.
    * - chip supply

@@ -1044,7 +1044,7 @@ also runs on the RTL in four-state simulation.
 RTL freeze
 ~~~~~~~~~~
 
-The RTL is frozen at commit 81e768a, the RTL of the partition's signed-off
-layout and of the top's. The bench, coverage and mutants pass on it at both
-levels. Every later change under ``rtl/`` names in its commit message the
-report, review finding or failing test that calls for it.
+The RTL is frozen at commit b2c97de, the RTL of both levels' signed-off
+layouts. The bench, coverage and mutants pass on it at both levels. Every
+later change under ``rtl/`` names in its commit message the report, review
+finding or failing test that calls for it.

@@ -9,10 +9,10 @@ scan chains have their own ports.
 
 Chain lengths and orders below come from the chain files that the placement
 stage writes beside each level's database (``scan_chains.csv`` and
-``scan_order.csv``), on the final databases of the seventh pass of the top
-and the third pass of the partition. The clean-checkout build of the run
-record "make signoff from a clean checkout" gave the same databases. Other
-figures name the run or check that made them.
+``scan_order.csv``), on the final databases of the current build: the run
+record "Both levels built again with the mended RTL", section "From the ECO
+round with the SPEF read for each corner". Other figures name the run or
+check that made them.
 
 Test modes
 ----------
@@ -255,13 +255,13 @@ bypassed.
      - Run
    * - ``make scan-shift``
      - all 36 chains pass; both damaged copies fail
-     - seventh pass and the clean-checkout build
+     - current build
    * - sign-off ``shift``, worst of all corners
-     - setup +339.9 ps at SS, hold +2.2 ps at FF; ``scan_out[35]``
-       output hold +24.7 ps at FF
-     - seventh pass's top sign-off run
+     - setup +342.7 ps at SS, hold +4.7 ps at FF; ``scan_out[35]``
+       output hold +25.9 ps at FF
+     - the current build's top sign-off run
    * - sign-off ``capture``, worst of all corners
-     - setup +11.1 ps at SS, hold +2.2 ps at FF
+     - setup +10.2 ps at SS, hold +4.7 ps at FF
      - same
 
 No ATPG pattern set has been generated, so fault coverage is not measured.
@@ -503,7 +503,7 @@ can be read once the TAP is out of reset.
    * - ``make mbist-netlist``, top (Verilator)
      - done seen 5,920 ``clk`` cycles after the start's Update-DR, fail
        flags 0
-     - seventh pass and the clean-checkout build
+     - current build
    * - same bench in Icarus, four-state
      - 5,920 cycles, fail flags 0, every ring response known
      - seventh pass, run record "MBIST top bench on the RTL: the
@@ -512,8 +512,8 @@ can be read once the TAP is out of reset.
      - fail flags ``0020000000000000``, ``u_lane_6`` macro 5 alone
      - ``make mbist-netlist``, the run that must fail
    * - sign-off bench ``test=tap`` (``bench_mbist_cycles``)
-     - 9,704 cycles, fail flags 0
-     - seventh pass's top sign-off run, RTL
+     - 9,703 cycles, fail flags 0
+     - the current build's top sign-off run, RTL
 
 The 5,920 cycles include the start's and the done flag's crossings between
 ``tck`` and ``clk`` and the poll interval of the 2-bit status scans. The

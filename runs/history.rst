@@ -6,7 +6,9 @@ with the mended RTL included, gave the same figures at 4 lanes.
 The top took seven passes to its sign-off. The fifth to seventh passes
 started again from the fourth pass's routed top after its ECO round and
 changed only the patch and trim stages. A clean-checkout build then repeated
-the seventh pass byte for byte. Each pass has its own run record in this
+the seventh pass byte for byte. After the RTL mends the top was built again
+from an empty folder, and then its stages from the ECO round on ran once
+more with the SPEF read for each corner. Each pass has its own run record in this
 folder, and the figures below come from them and from the run table.
 
 Partition
@@ -44,6 +46,10 @@ Partition
      - credit window at 2 or 3 lanes; an empty build folder, figures equal
        to the third pass at 4 lanes
      - PASS, 29 passed
+   * - mended RTL, SPEF for each corner
+     - no ECO, patch or trim round, so the database and views passed
+       through unchanged
+     - PASS, 29 passed, with the release bars
 
 Top
 ---
@@ -112,6 +118,13 @@ Top
      - +4.3 ps
      - FAIL, 28 passed; slew of 15 pins (up to 327.0 ps at FF) and the
        new layout's record
+   * - mended RTL, SPEF for each corner
+     - ECO, patch, trim and final stages again with the SPEF read for each
+       loaded corner, so that FF is repaired on its extracted wires
+     - +10.2 ps
+     - +4.7 ps
+     - PASS, 29 passed (record written), then 30 passed with the release
+       bars; slew at most 298.6 ps
 
 Setup and hold are each pass's worst figures in the run table, and for the
 first pass those of its sign-off run, whose verdict was not recorded.

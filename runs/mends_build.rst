@@ -146,7 +146,8 @@ copy of the build added a slew pass to the trim stage (drivers of nets over
 the driver is SLVT already): it swapped ``place5718`` to SLVT and
 ``wire6798`` to LVT, and sign-off's ``electrical`` then read 0 pins over at
 SS and 12 at FF, worst 324.4 ps. It does not close the item, so the flow
-keeps its trim as it was. Both misses stand in ``signoff/pending``.
+keeps its trim as it was. Both misses stood in ``signoff/pending`` until the stages ran again
+(section "From the ECO round with the SPEF read for each corner").
 
 .. list-table::
    :header-rows: 1
@@ -175,3 +176,127 @@ keeps its trim as it was. Both misses stand in ``signoff/pending``.
    * - ``ir-check``
      - pass: 1.443% on VDD and 1.420% on VSS at 1.25 times the load, both
        levels
+
+From the ECO round with the SPEF read for each corner
+-----------------------------------------------------
+
+The flow of commit 6a33791 reads the SPEF for each loaded corner in the
+ECO, patch, trim and final stages. On the build above, ``make final views
+BLOCK=push_lane THREADS=12`` and then ``make final BLOCK=fgp_array
+THREADS=12`` ran those stages again; the synthesis, floorplan, placement,
+tree and route databases were kept.
+
+The partition has no ECO, patch or trim round, so its database passed
+through, and its three views came out byte for byte as before: the top's
+floorplan stage, which hashes them among its inputs, did not run again. The
+partition took 7 minutes.
+
+At the top, each stage read FF with the extracted wires for the first time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - SPEF read once (above)
+     - SPEF for each corner
+   * - ECO round, its input
+     - SS setup, FF hold
+     - +7.0 ps, -30.7 ps
+     - +8.3 ps, -34.5 ps
+   * - ECO round
+     - new or resized cells; hold buffers; DRC after
+     - 600; 232; 0
+     - 296 (6 Vt swaps for setup, 1 clock buffer upsized); 56; 0
+   * - after the ECO round
+     - SS setup, FF hold
+     - +12.8 ps, +5.5 ps
+     - +1.2 ps, -12.6 ps
+   * - patch
+     - repeaters on long nets, slew buffers, hold buffers; DRC after
+     - 6 on 10 nets, 4, 26; 0
+     - 3 on 9 nets, 6, 12; 0
+   * - trim
+     - clock buffers swapped for the balance; SS setup, FF hold
+     - 15; +23.9 ps, +3.0 ps
+     - 21; +15.6 ps, +4.7 ps
+   * - final (extracted)
+     - SS setup, FF hold
+     - +21.9 ps, +3.0 ps
+     - +10.5 ps, +4.7 ps
+
+The ECO round now sees the FF wires, so it found fewer hold misses to
+repair (56 buffers against 232), and the patch stage mended the 12 that
+rerouting left. The patch stage again found no repeaters for
+``wire12719/A`` and ``wire6685/A`` and moved two guides along the edge
+strips to M6. Setup at SS lost 11 ps against the earlier final. Wall times
+on 12 threads: ECO 36, patch 38, trim 7, final and GDS 2 minutes.
+
+.. image:: fgp_array_final.png
+
+Sign-off
+~~~~~~~~
+
+The partition ran first, at ``-j 3`` beside the top's flow and with the
+release bars (``signoff run --release``): ``SIGNOFF PASS push_lane: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, record
+18 of 18, setup +88.3 ps, hold +4.1 ps, 33.744 mW
+(``runs/corner_spef_push_lane_signoff.txt``). A first call with
+``--release --record`` together was refused, since a release compares the
+figures with the record.
+
+The top's run wrote its figures with ``--record``, at ``-j 11`` beside
+the own checks, from commit 6a33791 with the top's ``electrical`` and
+``record`` rows taken out of ``signoff/pending`` (committed as c1f7e4e):
+``SIGNOFF PASS fgp_array: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record`` in 46 minutes
+(``runs/corner_spef_fgp_array_signoff.txt``). ``electrical`` passes every
+mode and corner: the worst slew is 298.6 ps at SS
+(``u_particle_spine.stages[35]$_DFF_P_/D``) and 270.6 ps at FF
+(``place4701/A``), against 320 ps. Setup is +10.2 ps and hold +4.7 ps in
+every mode, the clock-pin slew at TT 45.0 ps, and the power 277.25 mW.
+``record`` is not applicable in a run that writes it. A second run of the
+top, with the release bars (``signoff run -j 10 --release``) from commit
+c1f7e4e, compared the figures with that record: ``SIGNOFF PASS fgp_array:
+30 passed; not applicable: frozen, antenna, rebuilt, faults``, record 19 of
+19, in 57 minutes (``runs/corner_spef_fgp_array_release_signoff.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - ``reset-xcheck``, ``reset-xcheck-netlist``
+     - pass, with the top netlist with ``tck`` stopped and ``trst_n`` held
+       low among them
+   * - ``scan-shift``
+     - pass, all 36 chains on the final netlists
+   * - ``mbist-netlist``
+     - pass, no fail flag; the planted stuck bit flagged
+   * - ``flat-timing``
+     - pass: setup +0.8 ps (capture, SS), hold +4.3 ps (func and MBIST,
+       FF) (``runs/flat_timing_corner_spef.txt``)
+   * - ``port-skew``
+     - fail: 17 of 8,772 registers at SS (worst +145.0 ps) and 15 of 8,776
+       at FF (worst +116.5 ps) beyond 62.5 ps, both ``free_capture[7]``
+       beside ``u_lane_7`` (``runs/port_skew_corner_spef_SS.txt``,
+       ``runs/port_skew_corner_spef_FF.txt``)
+   * - ``utilization-check``, ``slvt-check``
+     - pass: partition 53.0%, top 84.7%; SLVT 8.1%, 5.2% and 7.9% of cells
+   * - ``idle-power-check``
+     - pass: partition 2.6%, array 4.0% of push; the top's own cells 30.2%,
+       reported and not judged
+   * - ``ir-check``
+     - pass: 1.444% on VDD and 1.373% on VSS at 1.25 times the load, both
+       levels
+
+Flat timing's capture setup at SS is the thinnest margin of the build:
++0.8 ps flat, against +5.4 ps for the top alone and +10.2 ps in the top's
+sign-off, which times the partitions by their views.
+
+``scripts/wrck_slew.tcl``, one corner a session on the top's final
+database and SPEF, reads the partitions' ``wrck`` pins, which sign-off's
+clock-pin slew does not judge, at 63.1 to 124.1 ps at SS, 45.4 to 122.1 ps
+at TT and 36.9 to 122.3 ps at FF. ``u_lane_3`` and ``u_lane_7`` read the
+two highest at every corner. On the partition's database, which has no
+instance with a ``wrck`` pin, the script fails, as it must.

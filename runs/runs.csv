@@ -43,3 +43,5 @@ fgp_array_views,fgp_array,eco,845.856 x 220.590,,,,,-29.1,-29.1,3.6,0,0,ECO roun
 push_lane_mends,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,0,0,mended RTL (credit window at 2 or 3 lanes) from an empty build folder with the flow of 604862c; figures of the earlier build; SIGNOFF PASS (29 passed; record 18 of 18)
 fgp_array_mends,fgp_array,route,845.856 x 220.590,34020,,,,-52.1,-176.6,-10.7,0,0,mended RTL (intake at mask 0; MBIST start against an enable change; asynchronous TAP reset) on the mended partition; CTS SS setup -37.6 ps; detailed route 0 violations in 64 minutes
 fgp_array_mends,fgp_array,final,845.856 x 220.590,34648,4747,84.7,5.2,21.3,0,4.3,0,0,SIGNOFF FAIL (28 passed; electrical: 14 loads of net5718 at up to 327.0 ps at FF and wire6798/A at 320.1 ps at SS; record: new layout figures); setup and hold met in every mode; flat timing met; port skew 38 at SS and 37 at FF
+push_lane_corner_spef,push_lane,final,194.400 x 97.200,46114,6763,53.0,8.1,88.3,0,4.1,0,0,ECO onward with the flow of 6a33791 (SPEF read for each corner); no round at this level, so database and views unchanged; SIGNOFF PASS with the release bars (29 passed; record 18 of 18)
+fgp_array_corner_spef,fgp_array,final,845.856 x 220.590,34330,4724,84.7,5.2,10.2,0,4.7,0,0,ECO onward with the flow of 6a33791 (SPEF read for each corner): 296 ECO cells and 56 hold buffers; patch 3 repeaters and 6 slew and 12 hold buffers; trim 21 swaps; SIGNOFF PASS (29 passed; record written), then SIGNOFF PASS with the release bars (30 passed; record 19 of 19); worst slew 298.6 ps at SS; flat timing met (capture SS +0.8 ps); port skew 17 at SS and 15 at FF

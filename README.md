@@ -23,27 +23,32 @@ closed at mask 0, an MBIST start and a configuration change that sets the
 enable take effect in one order, the TAP resets asynchronously, and the
 partition's credit window at 2 or 3 lanes keeps the 2-lane latency within
 384 cycles. Both levels were laid out again from that RTL, from an empty
-build folder, with the flow of commit 604862c (`runs/mends_build.rst`). On
-that build the partition passes the sign-off command, `SIGNOFF PASS
-push_lane: 29 passed` (`runs/mends_push_lane_signoff.txt`), with the
-figures of the earlier build. The top gives `SIGNOFF FAIL fgp_array: 28
-passed; failed: electrical, record` (`runs/mends_fgp_array_signoff.txt`):
-14 loads of one net read up to 327.0 ps of slew at FF against 320 ps, and
-the new layout's figures are not yet recorded.
+build folder, with the flow of commit 604862c, and the stages from the ECO
+round on then ran again with the flow of commit 6a33791, which reads the
+extracted wires for every corner (`runs/mends_build.rst`). Both levels pass
+the sign-off command on that build: `SIGNOFF PASS push_lane: 29 passed`
+with the release bars (`runs/corner_spef_push_lane_signoff.txt`) and
+`SIGNOFF PASS fgp_array: 30 passed` with the release bars, against the
+figures that the run before it recorded
+(`runs/corner_spef_fgp_array_release_signoff.txt`,
+`runs/corner_spef_fgp_array_signoff.txt`).
 
-The design is **not signed off**. Besides the top's slew, one of the
-project's own checks fails after three attempts: the port-register skew
-across the levels, with 38 registers at SS and 37 at FF beyond 62.5 ps of
-their partition group's mean on this build (`runs/port_skew_attempts.rst`).
-`signoff/pending` lists each miss with its figure.
+One of the project's own checks, on what the sign-off command does not
+measure, fails after three attempts: the port-register skew across the
+levels, with 17 registers at SS and 15 at FF beyond 62.5 ps of their
+partition group's mean (`runs/port_skew_attempts.rst`). `signoff/pending`
+lists it with its figure.
 
 ## Targets and results
 
-Every figure comes from the build of the mended RTL with the flow of commit
-604862c (`runs/mends_build.rst`): the sign-off runs of both levels from
-commit ebcd4de (`runs/mends_push_lane_signoff.txt`,
-`runs/mends_fgp_array_signoff.txt`) and the own checks beside the top's
-run.
+Every figure comes from the build of the mended RTL whose stages from the
+ECO round on ran with the flow of commit 6a33791 (`runs/mends_build.rst`,
+section "From the ECO round with the SPEF read for each corner"): the
+sign-off runs of both levels from commits 6a33791 and c1f7e4e
+(`runs/corner_spef_push_lane_signoff.txt`,
+`runs/corner_spef_fgp_array_signoff.txt`,
+`runs/corner_spef_fgp_array_release_signoff.txt`) and the own checks beside
+the top's first run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -53,69 +58,64 @@ run.
 | Bench runs | all pass | 12 of 12 at both levels on RTL, 24 netlist runs at each level | sign-off `bench`, `gatesim` |
 | Coverage, lines and branches | at least 90% | 98.9% and 98.3% (partition), 99.1% and 97.9% (top) | sign-off `coverage` |
 | Mutants | 26 of 30 and 14 of 20 | partition 30 and 20, top 27 and 18 | sign-off `mutants` |
-| Size at `MAC_LANES` = 4 | plan estimate of about 254,000 cells (8 x 30,000 + 14,000) and 64 macros | 393,427 cells after synthesis (8 x 46,114 + 24,515, `synth_cells`), 431,976 placed; 64 macros | sign-off `size`, `make slvt-check` |
-| Partition outline (goal `die_area_um2`) | at most 18,896 um2 | 18,895.68 um2 (194.4 x 97.2 um), goal judged and met | sign-off `goals`, `runs/mends_push_lane_signoff.txt` |
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `runs/mends_push_lane_signoff.txt` |
+| Size at `MAC_LANES` = 4 | plan estimate of about 254,000 cells (8 x 30,000 + 14,000) and 64 macros | 393,427 cells after synthesis (8 x 46,114 + 24,515, `synth_cells`), 431,658 placed; 64 macros | sign-off `size`, `make slvt-check` |
+| Partition outline (goal `die_area_um2`) | at most 18,896 um2 | 18,895.68 um2 (194.4 x 97.2 um), goal judged and met | sign-off `goals`, `runs/corner_spef_push_lane_signoff.txt` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, with the release bars | `runs/corner_spef_push_lane_signoff.txt` |
 | Partition setup and hold, every mode | met | setup +88.3 ps at SS, hold +4.1 ps | sign-off `slack` |
 | Partition utilization | 54% at 2:1 | 53.0% | `make utilization-check` |
 | Scan chains | 4 a level, within 5% | partition 1,239 to 1,240 flops, top 1,334 to 1,335 (9 lockups); all 36 flushed on the final netlists, with `scan_en` changed and `scan_out` sampled only on 10 ns shift-cycle boundaries | placement stage, `make scan-shift`, `runs/scan_protocol.rst` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 28 passed; failed: `electrical` (slew, below) and `record` (the new layout's figures, written only by a run with `--record`); both in `signoff/pending` | `runs/mends_fgp_array_signoff.txt` |
-| Top setup, every mode | met | +21.3 ps (flow final +21.9 ps at SS) | sign-off `slack` |
-| Top hold, every mode | met | +4.3 ps (flow final +3.0 ps at FF) | sign-off `slack` |
-| Top slew | 320 ps | **missed**: 14 loads of one net at up to 327.0 ps at FF, one pin at 320.1 ps at SS | sign-off `electrical` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks with the release bars, `record` 19 of 19 against the figures of the run with `--record` before it (29 passed) | `runs/corner_spef_fgp_array_release_signoff.txt`, `runs/corner_spef_fgp_array_signoff.txt` |
+| Top setup, every mode | met | +10.2 ps (flow final +10.5 ps at SS) | sign-off `slack` |
+| Top hold, every mode | met | +4.7 ps (flow final +4.7 ps at FF) | sign-off `slack` |
+| Top slew | 320 ps | 298.6 ps at SS, 270.6 ps at FF | sign-off `electrical` |
 | Top clock-pin slew at TT | 60 ps | 45.0 ps | sign-off `clocks` |
 | Top DRC, LVS, routing, grid, crossings, levels | clean | pass; crossings judge the ring link (`runs/ring_crossings.rst`) | sign-off |
 | SLVT share | at most 35% of cells | 8.1% (partition), 5.2% (top), 7.9% (array) | `make slvt-check` |
-| Idle standard-cell power | at most 15% of push | 2.6% (partition), 4.0% (array); the top's own cells alone 30.3%, reported and not judged | `make idle-power-check` |
-| Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.42% on VSS | `make ir-check` |
+| Idle standard-cell power | at most 15% of push | 2.6% (partition), 4.0% (array); the top's own cells alone 30.2%, reported and not judged | `make idle-power-check` |
+| Static IR at 1.25 times the larger load, both levels | at most 3% | 1.44% on VDD, 1.37% on VSS | `make ir-check` |
 | MBIST on the final netlists | within 50,000 cycles | 5,920 cycles, no fail flag; the planted stuck bit is flagged; on the RTL in Icarus 5,920 cycles with no failed assertion | `make mbist-netlist`, `runs/mbist_bench_rtl.rst` |
 | Idle clock gates and SRAM reads | off when idle | all 12 bench runs pass with the check; sign-off mutants 14, 103 and 107 each fail it | `make idle-enables`, `runs/idle_enables.rst` |
-| Flat timing across the levels | met | met in every mode: setup +11.3 ps (capture, SS), hold +4.3 ps (func, FF) | `make flat-timing`, `runs/flat_timing_mends.txt` |
-| Port-register skew across the levels | each partition's port registers and the top's registers at the other end within 5% of the period or 30 ps of their common mean (62.5 ps for `clk`), at SS and FF | **missed**: 38 of 8,772 registers beyond at SS, worst +132.1 ps; 37 of 8,782 at FF, worst +109.6 ps (earlier build: 24 and 34) | `make port-skew` (open), `runs/port_skew_mends_SS.txt`, `runs/port_skew_mends_FF.txt` |
+| Flat timing across the levels | met | met in every mode: setup +0.8 ps (capture, SS), hold +4.3 ps (func, FF) | `make flat-timing`, `runs/flat_timing_corner_spef.txt` |
+| Port-register skew across the levels | each partition's port registers and the top's registers at the other end within 5% of the period or 30 ps of their common mean (62.5 ps for `clk`), at SS and FF | **missed**: 17 of 8,772 registers beyond at SS, worst +145.0 ps; 15 of 8,776 at FF, worst +116.5 ps (before the stages from the ECO round ran again: 38 and 37) | `make port-skew` (open), `runs/port_skew_corner_spef_SS.txt`, `runs/port_skew_corner_spef_FF.txt` |
 | Four-state reset simulation (Icarus) | no control output unknown | passes on RTL at both levels, with `tck` stopped at the top, and on the final netlists (partition 7 of 7 outputs, top 5 of 5, and 5 of 5 with `tck` stopped) | `make reset-xcheck`, `make reset-xcheck-netlist`, `runs/reset_xcheck.rst` |
 
 ## Closed and open
 
 Closed: both levels from RTL to GDS and views with the mended RTL, each
-mend with a test that fails on the RTL before it (`make test`). The
-partition is signed off. At the top setup, hold, clock-pin slew, DRC, LVS,
-crossings and flat timing are met in every mode, and no partition input pin
-is over the views' 320 ps slew limit (`runs/views_slew.rst`). How each pass
-got there is in `runs/history.rst`.
+mend with a test that fails on the RTL before it (`make test`), and both
+levels signed off by the sign-off command on that build. At the top setup,
+hold, slew, clock-pin slew, DRC, LVS, crossings and flat timing are met in
+every mode, and no partition input pin is over the views' 320 ps slew
+limit. The top's slew misses of the first build of the mended RTL (up to
+327.0 ps at FF) came from the flow's ECO, patch, trim and final sessions,
+which read the SPEF once and so timed FF without the extracted wires; with
+the SPEF read for each corner (commit 7d1668a) those stages repaired them
+(`runs/mends_build.rst`). How each pass got there is in
+`runs/history.rst`.
 
 Open:
 
-- Slew at the top of the mended RTL: 14 loads of `net5718` (86 loads on
-  one BUFx10) at up to 327.0 ps at FF and one pin at 320.1 ps at SS in
-  sign-off. The flow reads those loads at 285.7 ps at FF because its ECO,
-  patch, trim and final sessions load SS and FF but read the SPEF once,
-  without `-corner`, so FF is timed without the extracted wires. With the
-  SPEF read for each corner the same session reads 327.0 ps, as sign-off
-  does. The flow reads it so from commit 7d1668a, and the
-  final stage alone then reads sign-off's FF hold (+4.3 ps); the ECO and
-  later stages have not yet run with it. A trial slew pass in the trim stage on a copy met SS and
-  left 12 pins at up to 324.4 ps at FF, so it was not kept
-  (`runs/mends_build.rst`).
-- The top's `record` item: the new layout's figures are written by the next
-  sign-off run with `--record`, which the release build makes.
 - Port-register skew across the levels, after three attempts
   (`runs/port_skew_attempts.rst`). Every register beyond the rule is a
   single top register of the lane spines and captures next to a partition
-  (`free_capture`, `busy_capture`, lane spine and reset spine stages), on
-  leaves whose latency differs by region from the spine registers that set
-  each group's mean. The partitions' own registers lie within the bound.
-  Balancing the tree stage against the port registers did not reach them,
-  threshold-voltage swaps in the trim stage took FF from 137 to 34 and SS
-  from 27 to 24, and delay buffers before the last routing cost hold
-  (-30.5 ps on a scan path) and were dropped. On the build of the mended
-  RTL 38 registers at SS and 37 at FF lie beyond (worst +132.1 ps at SS).
-  The next step is in the top's tree stage.
+  (`free_capture`, `busy_capture`, lane spine, reset spine and result count
+  stages), on leaves whose latency differs by region from the spine
+  registers that set each group's mean. The partitions' own registers lie
+  within the bound. Balancing the tree stage against the port registers did
+  not reach them, threshold-voltage swaps in the trim stage took FF from 137
+  to 34 and SS from 27 to 24, and delay buffers before the last routing cost
+  hold (-30.5 ps on a scan path) and were dropped. On the current build 17
+  registers at SS and 15 at FF lie beyond (worst +145.0 ps at SS). The next
+  step is in the top's tree stage.
 
 Weaknesses that we found and list:
 
-- The clock balance's swaps can cost hold: on the build of the mended RTL
-  the trim read FF hold +3.6 ps before its 15 swaps and +3.0 ps after
-  them; sign-off reads +4.3 ps.
+- The clock balance's swaps can cost hold: on the current build the trim
+  read FF hold +6.2 ps before its 21 swaps and +4.7 ps after them;
+  sign-off reads +4.7 ps.
+- Flat timing's capture setup at SS is +0.8 ps, the thinnest margin of the
+  build, against +10.2 ps in the top's sign-off, which times the
+  partitions by their views.
 - The flow's SDC times func with `scan_en` and `test_mode` free and a
   multicycle of 8 from them and to `scan_out`. It rests on the test protocol
   (these pins change only at 10 ns shift-cycle boundaries). The benches now
@@ -135,8 +135,9 @@ Weaknesses that we found and list:
 - The patch stage's resizer gives a net that it has changed no wire
   (EST-0027), so its slew, setup and hold repairs judge new and changed nets
   without wires, and the margins cover the difference.
-- The partitions' `wrck` pins read 55 to 98 ps of slew at SS on the `tck`
-  tree, which sign-off's clock-pin slew does not judge.
+- The partitions' `wrck` pins read 63.1 to 124.1 ps of slew at SS on the
+  `tck` tree (124.1 ps at `u_lane_3` and `u_lane_7`,
+  `scripts/wrck_slew.tcl`), which sign-off's clock-pin slew does not judge.
 - `make port-skew`, as recorded, held each pair to 30 ps and counted the
   enables of the collectors' clock gates as port registers. The rule is now
   the sign-off bound about each partition's common mean, without clock-gate
@@ -197,7 +198,8 @@ The project needs these installed tools and nothing else:
 
 ```
 make signoff THREADS=12          # both levels to GDS, the sign-off command on each, and the own checks
-make signoff THREADS=12 SIGNOFF_FLAGS="--release --record"   # the same with the release bars
+make signoff THREADS=12 SIGNOFF_FLAGS=--record    # the same, writing the figures to runs/signoff.csv
+make signoff THREADS=12 SIGNOFF_FLAGS=--release   # the same with the release bars, which compare with that record
 make test PYTHON=/usr/bin/python3
 make handoff                     # writes the hand-off views into build/handoff
 make ir-maps                     # static IR pictures of both levels for runs/
