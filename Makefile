@@ -401,17 +401,18 @@ ir-maps: $(ACTIVITY)
 	done
 
 # HANDOFF
-# GDS, LEF abstract, Liberty, netlists, SPEF, the SDC of every mode and the
-# scan chains of both levels, from the signed-off final databases, with a
-# manifest. The SDC read-back must refuse the committed SDC, which needs the
-# sign-off command's helpers, and the manifest a handoff without the top's FF
-# view, before the real runs count.
+# GDS, LEF abstract, Liberty, netlists, SPEF, the SDC of every mode at each
+# kit corner and the scan chains of both levels, from the signed-off final
+# databases, with a manifest. The SDC read-back must refuse the committed
+# SDC, which needs the sign-off command's helpers, and the manifest a handoff
+# without the top's FF view, before the real runs count.
 HANDOFF = build/handoff
 HANDOFF_LOGS = $(HANDOFF)/logs
 HANDOFF_MODES = func shift capture mbist
+HANDOFF_CORNERS = SS TT FF
 AT_LEVEL = BLOCK=$$level BUILD_DIR=build/$$level HANDOFF_DIR=$(HANDOFF)/$$level HANDOFF_LOGS=$(HANDOFF_LOGS)
 # $(call sdc_check,SDC,FIGURES) reads an SDC back in sta on the handed-off netlist.
-sdc_check = BLOCK=$$level SIGNOFF_MODE=$$mode HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(1) HANDOFF_FIGURES=$(2) $(STA) scripts/handoff_sdc_check.tcl
+sdc_check = BLOCK=$$level SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_SDC=$(1) HANDOFF_FIGURES=$(2) $(STA) scripts/handoff_sdc_check.tcl
 
 # $(call handoff_run,LOG,COMMAND) keeps the log and shows its end on a failure.
 handoff_run = $(2) > $(HANDOFF_LOGS)/$(1).log 2>&1 || { tail -20 $(HANDOFF_LOGS)/$(1).log; exit 1; }
@@ -428,15 +429,15 @@ handoff:
 	  $(call handoff_run,views_fgp_array_$$corner,BLOCK=fgp_array BUILD_DIR=build/fgp_array HANDOFF_DIR=$(HANDOFF)/fgp_array VIEW_CORNER=$$corner $(OPENROAD) scripts/handoff_views.tcl); \
 	done
 	for level in $(BLOCKS); do $(call handoff_run,netlists_$$level,$(AT_LEVEL) $(OPENROAD) scripts/handoff_netlists.tcl); done
-	level=push_lane mode=func; ! $(call sdc_check,constraints/push_lane.sdc,/dev/null) > $(HANDOFF_LOGS)/sdc_committed.log 2>&1
-	grep -q "^FAIL sdc push_lane func: constraints/push_lane.sdc line [0-9]*: set is not an SDC command" $(HANDOFF_LOGS)/sdc_committed.log
+	level=push_lane mode=func corner=SS; ! $(call sdc_check,constraints/push_lane.sdc,/dev/null) > $(HANDOFF_LOGS)/sdc_committed.log 2>&1
+	grep -q "^FAIL sdc push_lane func SS: constraints/push_lane.sdc line [0-9]*: set is not an SDC command" $(HANDOFF_LOGS)/sdc_committed.log
 	@echo "SDC read-back refuses the committed SDC, which needs the sign-off helpers, as it must"
-	for level in $(BLOCKS); do for mode in $(HANDOFF_MODES); do \
-	  $(call handoff_run,sdc_$${level}_$$mode,$(AT_LEVEL) SIGNOFF_MODE=$$mode $(OPENROAD) scripts/handoff_sdc.tcl); \
-	  $(call sdc_check,$(HANDOFF)/$$level/sdc/$${level}_$$mode.sdc,$(HANDOFF_LOGS)/$${level}_$$mode.figures) \
-	    > $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log 2>&1; \
-	  grep "^PASS sdc $$level $$mode:" $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log || { tail -5 $(HANDOFF_LOGS)/sdc_check_$${level}_$$mode.log; exit 1; }; \
-	done; done
+	for level in $(BLOCKS); do for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_run,sdc_$${level}_$${mode}_$$corner,$(AT_LEVEL) SIGNOFF_MODE=$$mode HANDOFF_CORNER=$$corner $(OPENROAD) scripts/handoff_sdc.tcl); \
+	  $(call sdc_check,$(HANDOFF)/$$level/sdc/$${level}_$${mode}_$$corner.sdc,$(HANDOFF_LOGS)/$${level}_$${mode}_$$corner.figures) \
+	    > $(HANDOFF_LOGS)/sdc_check_$${level}_$${mode}_$$corner.log 2>&1; \
+	  grep "^PASS sdc $$level $$mode $$corner:" $(HANDOFF_LOGS)/sdc_check_$${level}_$${mode}_$$corner.log || { tail -5 $(HANDOFF_LOGS)/sdc_check_$${level}_$${mode}_$$corner.log; exit 1; }; \
+	done; done; done
 	$(PYTHON) scripts/handoff_scan.py push_lane --netlist $(HANDOFF)/push_lane/push_lane.v --order build/push_lane/scan_order.csv \
 	  --out $(HANDOFF)/push_lane/scan
 	$(PYTHON) scripts/handoff_scan.py fgp_array --netlist $(HANDOFF)/fgp_array/fgp_array.v --order build/fgp_array/scan_order.csv \

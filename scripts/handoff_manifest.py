@@ -76,7 +76,8 @@ def expected_files(handoff, level, chains):
         (f"{level}/{level}.spef", "SPEF of the final database, the one RC corner of ASAP7", f"build/{level}/6_final.spef", ""),
     ]
     for mode in MODES:
-        rows.append((f"{level}/sdc/{level}_{mode}.sdc", f"SDC of mode {mode}", None, ""))
+        for corner in CORNERS:
+            rows.append((f"{level}/sdc/{level}_{mode}_{corner}.sdc", f"SDC of mode {mode} at {corner}", None, ""))
     rows.append((f"{level}/scan/chains.csv", "scan chain summary", None, ""))
     for bit in range(chains):
         rows.append((f"{level}/scan/{level}_chain_{bit}.csv", f"scan chain {bit} in order, traced in the final netlist", None, ""))
@@ -198,10 +199,10 @@ def main():
                      "bypass), no driving cells, one kit corner a session; the top reads the partition's views\n")
         handle.write("# fakeram7_256x32 ships one typical Liberty, which every corner reads: every timing view and every "
                      "power figure (sign-off power, idle power, static IR) rest on it and are estimates\n")
-        handle.write("# SDC: one per sign-off mode, written by write_sdc from constraints/LEVEL.sdc on the final database "
-                     "with SS and FF loaded, so that each port budget counts from a register near the mean clock arrival "
-                     "at both; read back in sta on the netlist and SPEF above, with no helper, to the same worst slack "
-                     "and unconstrained endpoints\n")
+        handle.write("# SDC: one per sign-off mode and kit corner, written by write_sdc from constraints/LEVEL.sdc on the "
+                     "final database with that corner alone loaded, as sign-off times each corner, so that each port budget "
+                     "counts from a register near the mean clock arrival at that corner; read back in sta on the netlist, "
+                     "SPEF and partition views above, with no helper, to the same worst slack and unconstrained endpoints\n")
         handle.write("# Scan: traced from each scan_in port through SI pins, lockup latches and buffers in the final netlist, "
                      "equal to the flow's scan_order.csv\n")
         writer = csv.writer(handle)

@@ -2,12 +2,13 @@ set block $::env(BLOCK)
 set mode $::env(SIGNOFF_MODE)
 set handoff $::env(HANDOFF_DIR)
 set sdc $::env(HANDOFF_SDC)
+set corner $::env(HANDOFF_CORNER)
 source flow/lib/libraries.tcl
 source flow/$block/setup.tcl
 
 proc fail {message} {
-  global block mode
-  puts "FAIL sdc $block $mode: $message"
+  global block mode corner
+  puts "FAIL sdc $block $mode $corner: $message"
   exit 1
 }
 
@@ -57,16 +58,14 @@ while {[gets $channel line] >= 0} {
 close $channel
 
 # DESIGN AS HANDED OFF
-# Kit Liberty of the slow and fast corners, the SRAM's typical view at both,
-# and the partitions' handed-off views.
-define_corners ss ff
-foreach corner {SS FF} {
-  foreach lib [concat [liberty_files $corner] [macro_liberty_files]] {
-    read_liberty -corner [string tolower $corner] $lib
-  }
-  foreach hard_block $hard_blocks {
-    read_liberty -corner [string tolower $corner] $handoff/$hard_block/${hard_block}_$corner.lib
-  }
+# Kit Liberty of the file's corner, the SRAM's typical view, and the
+# partitions' handed-off views of that corner.
+define_corners [string tolower $corner]
+foreach lib [concat [liberty_files $corner] [macro_liberty_files]] {
+  read_liberty -corner [string tolower $corner] $lib
+}
+foreach hard_block $hard_blocks {
+  read_liberty -corner [string tolower $corner] $handoff/$hard_block/${hard_block}_$corner.lib
 }
 read_verilog $handoff/$block/$block.v
 link_design $block
@@ -91,7 +90,7 @@ if {[llength $sdc_warnings]} {
 }
 
 # CONSTRAINED AND TIMED AS WRITTEN
-# Worst slack at each corner and the endpoints without a clock or a
+# Worst slack at the corner and the endpoints without a clock or a
 # constraint, as in the session that wrote the file
 set figures_file $::env(HANDOFF_FIGURES)
 if {![file readable $figures_file]} {
@@ -102,12 +101,12 @@ set channel [open $figures_file]
 while {[gets $channel line] >= 0} {
   switch [lindex $line 0] {
     slack {
-      lassign $line - corner side expected
-      set measured [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $corner] $side]}]
+      lassign $line - figure_corner side expected
+      set measured [expr {1e12 * [sta::worst_slack_scene [sta::find_scene $figure_corner] $side]}]
       if {abs($measured - $expected) > 0.05} {
-        fail [format "worst %s slack at %s is %.3f ps, %.3f ps in the session that wrote it" $side $corner $measured $expected]
+        fail [format "worst %s slack at %s is %.3f ps, %.3f ps in the session that wrote it" $side $figure_corner $measured $expected]
       }
-      lappend compared [format "%s %s %.2f ps" $corner $side $measured]
+      lappend compared [format "%s %s %.2f ps" $figure_corner $side $measured]
     }
     check {
       lassign $line - check expected
@@ -125,8 +124,9 @@ while {[gets $channel line] >= 0} {
   }
 }
 close $channel
-if {[llength $compared] != 6} {
-  fail "$figures_file holds [llength $compared] figures, not 6"
+# Setup and hold at the file's corner, and the two counts.
+if {[llength $compared] != 4} {
+  fail "$figures_file holds [llength $compared] figures, not 4"
 }
-puts "PASS sdc $block $mode: $sdc reads back on $block.v with no helper and no warning, as written\
+puts "PASS sdc $block $mode $corner: $sdc reads back on $block.v with no helper and no warning, as written\
   ([join $compared {, }])"

@@ -115,7 +115,10 @@ Weaknesses that we found and list:
   sign-off reads +4.7 ps.
 - Flat timing's capture setup at SS is +0.8 ps, the thinnest margin of the
   build, against +10.2 ps in the top's sign-off, which times the
-  partitions by their views.
+  partitions by their views. The handed-off capture SDC of the top reads
+  +0.76 ps at SS on the same path (`tile_in_tdata[20]`), whose budget
+  there counts from a reference register about 9 ps later than in
+  sign-off; the cause was not traced (`runs/handoff.rst`).
 - The flow's SDC times func with `scan_en` and `test_mode` free and a
   multicycle of 8 from them and to `scan_out`. It rests on the test protocol
   (these pins change only at 10 ns shift-cycle boundaries). The benches now
@@ -230,10 +233,12 @@ passes, built on other thread counts.
 `make handoff` writes each level's views from its signed-off final database
 into `build/handoff/LEVEL/`: the GDS, a LEF abstract, Liberty at SS, TT and
 FF, the final netlist with and without physical-only cells and with supply
-pins, the SPEF (ASAP7 has one RC corner), the SDC of each sign-off mode with
-the helpers' results written out, and the scan chains as traced in the
-netlist. `build/handoff/manifest.csv` gives each file's size, sha256, commit
-and run. Every Liberty view rests on the typical-only `fakeram7_256x32`
+pins, the SPEF (ASAP7 has one RC corner), the SDC of each sign-off mode at
+SS, TT and FF with the helpers' results written out, and the scan chains as
+traced in the netlist. `build/handoff/manifest.csv` gives each file's size,
+sha256, commit and run. On the current build it wrote 84 files in 32
+minutes on 4 threads, and every SDC reads back in sta; in func and MBIST
+each file gives sign-off's worst setup and hold at its corner. Every Liberty view rests on the typical-only `fakeram7_256x32`
 model, as does every power figure of the project, so they are estimates for the SRAMs
 (`runs/handoff.rst`).
 
