@@ -399,6 +399,12 @@ Open items
      - the partitions' ``wrck`` pins read 63.1 to 124.1 ps at SS on the
        ``tck`` tree (124.1 ps at ``u_lane_3`` and ``u_lane_7``), which
        sign-off's clock-pin slew does not judge.
+   * - handed-off capture SDC
+     - the top's capture file at SS reads setup +0.76 ps on
+       ``tile_in_tdata[20]``, where sign-off reads +10.18 ps on the same
+       path: the input's budget counts from a reference register about 9 ps
+       later than in sign-off. Func and MBIST files give sign-off's figures
+       at every corner (run record "Handoff views").
    * - wrapper boundary paths
      - timed and repaired by the flow alone; sign-off holds every wrapper
        in WS_BYPASS.
