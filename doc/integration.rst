@@ -402,9 +402,8 @@ Open items
    * - handed-off capture SDC
      - the top's capture file at SS reads setup +0.76 ps on
        ``tile_in_tdata[20]``, where sign-off reads +10.18 ps on the same
-       path: the input's budget counts from a reference register about 9 ps
-       later than in sign-off. Func and MBIST files give sign-off's figures
-       at every corner (run record "Handoff views").
+       path; the cause was not traced. Func and MBIST files give sign-off's
+       figures at every corner (run record "Handoff views").
    * - wrapper boundary paths
      - timed and repaired by the flow alone; sign-off holds every wrapper
        in WS_BYPASS.

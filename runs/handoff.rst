@@ -286,8 +286,12 @@ against +88.34 ps at SS) and both modes' hold at FF (+18.79 against
 +4.07 ps); at the top the two modes' hold at SS and TT, and the capture
 setup. The top's capture setup at SS is +0.76 ps on ``tile_in_tdata[20]``
 to ``u_tile_buffer.out_data[20]``, where sign-off reads +10.18 ps on the
-same path and the flat timing run +0.8 ps; the budget of that input
-counts from a reference register about 9 ps later than sign-off's.
+same path and the flat timing run +0.8 ps. In capture at SS, 8,469 of the
+top's endpoints are unconstrained in the read-back: 4,489 SI pins, which
+``scan_en`` at 0 cuts off, 1,511 partition pins, 129 ports and 2,340 D pins
+of registers that have a clock. An sta probe on the handed-off files
+counted them; why the D pins have no constrained path, and whether sign-off
+times them, was not traced.
 
 The target first runs the read-back on the committed SDC, which must fail::
 

@@ -116,9 +116,11 @@ Weaknesses that we found and list:
 - Flat timing's capture setup at SS is +0.8 ps, the thinnest margin of the
   build, against +10.2 ps in the top's sign-off, which times the
   partitions by their views. The handed-off capture SDC of the top reads
-  +0.76 ps at SS on the same path (`tile_in_tdata[20]`), whose budget
-  there counts from a reference register about 9 ps later than in
-  sign-off; the cause was not traced (`runs/handoff.rst`).
+  +0.76 ps at SS on the same path (`tile_in_tdata[20]`), 9.4 ps below
+  sign-off. In shift and capture our OpenROAD and sta sessions also leave
+  more endpoints untimed than func (8,469 at the top, most of them SI pins
+  and 2,340 D pins of clocked registers). The cause of either was not
+  traced (`runs/handoff.rst`).
 - The flow's SDC times func with `scan_en` and `test_mode` free and a
   multicycle of 8 from them and to `scan_out`. It rests on the test protocol
   (these pins change only at 10 ns shift-cycle boundaries). The benches now
