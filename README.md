@@ -120,7 +120,10 @@ Weaknesses that we found and list:
   sign-off. In shift and capture our OpenROAD and sta sessions also leave
   more endpoints untimed than func (8,469 at the top, most of them SI pins
   and 2,340 D pins of clocked registers). The cause of either was not
-  traced (`runs/handoff.rst`).
+  traced (`runs/handoff.rst`). `make flat-timing` reads the same SDC in
+  sta and does not count unconstrained endpoints, so in shift and capture
+  it judges only the endpoints that have a constrained path; func and MBIST
+  leave none unconstrained at either level.
 - The flow's SDC times func with `scan_en` and `test_mode` free and a
   multicycle of 8 from them and to `scan_out`. It rests on the test protocol
   (these pins change only at 10 ns shift-cycle boundaries). The benches now
