@@ -542,8 +542,9 @@ contexts.
 
 The latency of a particle is counted from the cycle in which its last beat
 arrives at the partition to the cycle of its ``lane_out_last`` beat. It is at
-most 256 cycles at 4 lanes and 384 at 2 or 3 lanes, for every particle while
-the result credits are not withheld.
+most 256 cycles at 4 lanes and 384 at 2 or 3 lanes, for every particle whose
+tile is loaded when its last beat arrives, while the result credits are not
+withheld.
 
 The top adds fixed stages on both sides. From the handshake of a particle's
 second beat on ``particle_in`` to its last beat at the pins of column *j* takes
